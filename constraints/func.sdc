@@ -26,8 +26,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {pkt_valid pkt_data* pkt_l
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_input_delay {*}$reg_outside -max 20.0 $register_inputs
 set_input_delay {*}$reg_outside -min 0.0 $register_inputs
-set_output_delay {*}$reg_outside -max 20.0 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$reg_outside -max 20.0 [get_ports {reg_ack reg_rdata* reg_error}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata* reg_error}]
 
 # The chains shift only while scan_en is high, which this mode holds low, so
 # their ports carry no data here. They are timed from their chain's clock with

@@ -17,7 +17,7 @@ set core_outputs [get_ports {res0_ready res1_ready pkt_valid pkt_data* pkt_last
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3]
                              scan_out[4] scan_out[5] scan_out[6]}]
 set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
-set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[7]}]
+set reg_outputs [get_ports {reg_ack reg_rdata* reg_error scan_out[7]}]
 
 set_input_delay {*}$core_outside -max 20.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs

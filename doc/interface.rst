@@ -31,6 +31,7 @@ reg_addr            in    12     reg_clk   word address
 reg_wdata           in    32     reg_clk   write data
 reg_ack             out   1      reg_clk   acknowledge
 reg_rdata           out   32     reg_clk   read data, or write status
+reg_error           out   1      reg_clk   access ended by a core reset, valid with ``reg_ack``
 scan_en             in    1                scan shift enable, 0 in function
 test_mode           in    1                test mode, 0 in function
 scan_in             in    8                scan chain inputs
@@ -58,23 +59,26 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 1. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
    ``reg_req``. It holds them until ``reg_ack`` rises.
-2. The core performs the access, and ``reg_ack`` rises with ``reg_rdata``.
-   ``reg_rdata`` holds while ``reg_ack`` is high.
+2. The core performs the access, and ``reg_ack`` rises with ``reg_rdata`` and
+   ``reg_error``. Both hold while ``reg_ack`` is high.
 3. The host lowers ``reg_req``. ``reg_ack`` then falls.
 
 A new request may be raised once ``reg_ack`` is low. The handshake relies on
 ``reg_clk`` being slower than ``clk`` (25 against 115 MHz), so that a request
 that is low for one ``reg_clk`` cycle is always seen by the core. ``reg_rdata`` returns the
-read data, or for a write its status: 0 when done, 1 when refused. An access
-takes about ten ``reg_clk`` cycles. A table access can wait up to
-about 20 core cycles more while its lane reads the flush words of a
-segment.
+read data, or for a write its status: 0 when done, 1 when refused.
+``reg_error`` is 0 for every access that the core completed, and 1 only for
+an access that a core reset cut off (see Resets). ``reg_rdata`` is undefined
+when ``reg_error`` is 1. An access takes about ten ``reg_clk`` cycles. A table
+access can wait up to about 20 core cycles more while its lane reads the flush
+words of a segment, and as long as ``pkt_ready`` holds the lane stalled.
 
 The request crosses into the core domain through a two-flop synchronizer of
 ``reg_req``. The field holding registers on the ``reg_clk`` side and the read
 data holding register on the core side have no reset and change only while
 the handshake is idle, so a reset of either side never changes data that the
-other side is sampling.
+other side is sampling. The core takes a copy of the fields when it starts an
+access and performs the access from that copy.
 
 Register map
 ------------
@@ -136,40 +140,55 @@ Resets
   side of the handshake; open segments close without flush, and their
   packets already in the buffer are dropped;
 * holds ``res*_ready`` and ``pkt_valid`` low while asserted;
-* keeps the code tables (SRAM contents are not reset).
+* keeps the code tables. The statistics and buffer memories are not reset,
+  and every image starts without reading what they held;
+* ends the access that is open on the register port with ``reg_error``, and
+  holds ``reg_ack`` low until two ``reg_clk`` edges after the core domain has
+  left reset.
+
+The code tables are loaded only at boot, so a core reset in mid-traffic must
+not disturb them. The flops that drive the table memories' inputs are reset
+synchronously to ``clk``, two or three core cycles after ``rst_n`` falls, so
+that the memories' address, enable and data change only after a clock edge. A
+table access already in the lane when ``rst_n`` falls is carried out whole in
+those cycles or not at all.
 
 ``reg_rst_n`` (register port reset) alone:
 
-* clears ``reg_ack`` and the ``reg_clk`` side of the handshake;
+* clears ``reg_ack``, ``reg_error`` and the ``reg_clk`` side of the handshake;
 * ignores ``reg_req`` while asserted;
-* never starts an access in the core domain.
+* never starts an access in the core domain. An access that the core has
+  already started is completed without an acknowledge.
 
 Outcome of each reset at each phase of an access:
 
 =========================================== ==================================================
 phase when the reset is asserted            outcome
 =========================================== ==================================================
-core reset, request not yet seen by core    the access is performed after the reset ends, and
-                                            acknowledged
-core reset, access performed, ack not back  if ``reg_req`` is still high when the reset ends,
-                                            the access is performed again and acknowledged;
-                                            a write leaves the same value, a read returns
-                                            current data
-core reset, ack high, request still high    ``reg_ack`` falls; if ``reg_req`` is still high
-                                            when the reset ends, the access is performed again
-                                            and acknowledged, else nothing more happens
+core reset, request raised, no ack yet      once the core domain has left reset, ``reg_ack``
+                                            rises with ``reg_error`` at 1; the access may or
+                                            may not have been performed
+core reset, ack high, request still high    ``reg_ack`` falls at once; if ``reg_req`` is still
+                                            high once the core domain has left reset,
+                                            ``reg_ack`` rises again with ``reg_error`` at 1
 core reset, request low, ack falling        the handshake returns to idle
+core reset, request raised while it is held the access waits until the core domain has left
+                                            reset, then is performed and acknowledged
+                                            normally; a request that the port samples at the
+                                            first two ``reg_clk`` edges after ``rst_n`` falls
+                                            may instead end as in the first row
 register reset, request not yet seen        no access
-register reset, request seen by core        performed exactly once; no acknowledge is given
-                                            for it; the next request waits until the core has
-                                            dropped its acknowledge
+register reset, request seen by core        the core completes the access without an
+                                            acknowledge; a request raised after the reset
+                                            starts a new access once the core has done so
 register reset, ack high                    ``reg_ack`` falls; the access stays performed once
 =========================================== ==================================================
 
-An access whose request has reached the core is performed once for each time
-the core domain comes out of reset with the request pending. Since accesses
-have no side effects beyond the value written, a repeated access leaves the
-same state as one.
+No access is performed twice. An access acknowledged with ``reg_error`` at 0
+was performed exactly once, and its ``reg_rdata`` belongs to it alone. A
+configuration write cut off by a core reset is lost, since the reset restores
+the configuration registers, but a table write cut off the same way may have
+been done.
 
 Clocks and modes
 ----------------

@@ -291,6 +291,31 @@ Each clock domain has its own reset, asserted asynchronously and released
 through a two-flop synchronizer. What each reset alone does is given in
 the Interface page, with the outcome at each phase of a register access.
 
+Two groups of flops do not follow that rule, because an asynchronous change
+would reach a memory or a handshake between clock edges:
+
+* The flops whose outputs reach the code-table memories' inputs through
+  logic alone (in each lane the stall, the kind of the item entering S5 and
+  the kind of the item in S6) take a synchronous reset. It is the core
+  reset taken through two more flops, so it asserts two or three core cycles
+  after ``rst_n`` falls and releases two cycles after the core reset. The
+  prefix states, ``table_q`` and the access fields have no reset. A macro
+  whose address or enable changes inside its hold window after a clock edge
+  can open two word lines and damage stored words, and the tables are loaded
+  only at boot, so they must never see such a change. Between ``rst_n``
+  falling and the synchronous reset, the lanes run on for those cycles from
+  flops that change only at clock edges.
+* The register port sees the core reset through a reset synchronizer of its
+  own on ``reg_clk``. Its output clears the request flop, ``reg_ack`` and
+  ``reg_error`` at once and holds them until two ``reg_clk`` edges after
+  the core reset releases, so the core, which comes out of reset first,
+  always sees the request low before it can serve another one. A flag that
+  only ``reg_rst_n`` clears records that the host still waits on an access,
+  and once the port leaves that reset, such an access is ended with
+  ``reg_error``. The acknowledge synchronizer is not cleared by the core
+  reset, so no flop of the port samples a signal that changed between
+  ``reg_clk`` edges.
+
 Lane count
 ----------
 

@@ -3,6 +3,7 @@ module bit_packer
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        table_rst_n,
     input  logic        scan_en,
     output logic        stall,
 
@@ -154,9 +155,16 @@ module bit_packer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
-            stall <= 1'b0;
         end else begin
             count <= count_next;
+        end
+    end
+
+    // the stall gates the table enable, so it is cleared at an edge
+    always_ff @(posedge clk) begin
+        if (!table_rst_n) begin
+            stall <= 1'b0;
+        end else begin
             stall <= count_next >= 2'd2;
         end
     end

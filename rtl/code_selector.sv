@@ -3,6 +3,7 @@ module code_selector
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        table_rst_n,
     input  logic        scan_en,
     input  logic        stall,
 
@@ -109,8 +110,9 @@ module code_selector
         end
     end
 
-    always_ff @(posedge stage_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // drives the table address, so cleared at an edge
+    always_ff @(posedge stage_clk) begin
+        if (!table_rst_n) begin
             forward_kind <= ITEM_NONE;
         end else begin
             forward_kind <= in_kind;

@@ -3,6 +3,7 @@ module hec_lane
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        table_rst_n,
     input  logic        scan_en,
     input  logic        in_valid,
     output logic        in_ready,
@@ -175,6 +176,7 @@ module hec_lane
     code_selector u_selector (
         .clk                (clk),
         .rst_n              (rst_n),
+        .table_rst_n        (table_rst_n),
         .scan_en            (scan_en),
         .stall              (stall),
         .in_kind            (stats_kind),
@@ -207,6 +209,7 @@ module hec_lane
     table_walker u_walker (
         .clk             (clk),
         .rst_n           (rst_n),
+        .table_rst_n     (table_rst_n),
         .scan_en         (scan_en),
         .stall           (stall),
         .open_valid      (sample_opening),
@@ -238,6 +241,7 @@ module hec_lane
     bit_packer u_packer (
         .clk            (clk),
         .rst_n          (rst_n),
+        .table_rst_n    (table_rst_n),
         .scan_en        (scan_en),
         .stall          (stall),
         .in_kind        (pack_kind),

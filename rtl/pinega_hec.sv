@@ -25,6 +25,7 @@ module pinega_hec (
     input  logic [31:0] reg_wdata,
     output logic        reg_ack,
     output logic [31:0] reg_rdata,
+    output logic        reg_error,
     input  logic        scan_en,
     input  logic        test_mode,
     input  logic [7:0]  scan_in,
@@ -32,6 +33,8 @@ module pinega_hec (
 );
 
     logic            core_reset_n;
+    logic            core_reset_clocked_n;
+    logic            table_reset_n;
     logic            reg_reset_n;
 
     logic            request;
@@ -82,6 +85,18 @@ module pinega_hec (
         .reset_n_sync (core_reset_n)
     );
 
+    // The flops that drive the code-table macros take the core reset at a
+    // clock edge. An asynchronous clear could move a macro address inside
+    // its hold window and damage words that are loaded only at boot.
+    bit_sync u_table_reset (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .d       (core_reset_n),
+        .q       (core_reset_clocked_n)
+    );
+
+    assign table_reset_n = test_mode ? core_reset_n : core_reset_clocked_n;
+
     reset_sync u_reg_reset (
         .clk          (reg_clk),
         .reset_n      (reg_rst_n),
@@ -94,12 +109,14 @@ module pinega_hec (
         .reg_clk         (reg_clk),
         .reset_n         (reg_reset_n),
         .core_reset_n    (core_reset_n),
+        .test_mode       (test_mode),
         .reg_req         (reg_req),
         .reg_write       (reg_write),
         .reg_addr        (reg_addr),
         .reg_wdata       (reg_wdata),
         .reg_ack         (reg_ack),
         .reg_rdata       (reg_rdata),
+        .reg_error       (reg_error),
         .request         (request),
         .request_write   (request_write),
         .request_address (request_address),
@@ -139,6 +156,7 @@ module pinega_hec (
     hec_lane u_lane0 (
         .clk                (clk),
         .rst_n              (core_reset_n),
+        .table_rst_n        (table_reset_n),
         .scan_en            (scan_en),
         .in_valid           (res0_valid),
         .in_ready           (res0_ready),
@@ -170,6 +188,7 @@ module pinega_hec (
     hec_lane u_lane1 (
         .clk                (clk),
         .rst_n              (core_reset_n),
+        .table_rst_n        (table_reset_n),
         .scan_en            (scan_en),
         .in_valid           (res1_valid),
         .in_ready           (res1_ready),

@@ -3,6 +3,7 @@ module table_walker
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        table_rst_n,
     input  logic        scan_en,
     input  logic        stall,
 
@@ -126,12 +127,19 @@ module table_walker
     always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             s5_kind <= ITEM_NONE;
-            s6_kind <= ITEM_NONE;
             out_kind <= ITEM_NONE;
         end else begin
             s5_kind <= in_kind;
-            s6_kind <= s5_kind;
             out_kind <= s6_kind;
+        end
+    end
+
+    // drives the table address, so cleared at an edge
+    always_ff @(posedge stage_clk) begin
+        if (!table_rst_n) begin
+            s6_kind <= ITEM_NONE;
+        end else begin
+            s6_kind <= s5_kind;
         end
     end
 
