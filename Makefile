@@ -138,12 +138,14 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j 8 || status=1; \
-	$(MAKE) -k check-floorplan xcheck latency scan-shift SCAN_DB=$(FLOW)/9_final.odb || status=1; \
+	$(MAKE) -k check-floorplan xcheck latency table-reset table-drivers scan-shift SCAN_DB=$(FLOW)/9_final.odb \
+		NETLIST=$(FLOW)/9_final.v || status=1; \
 	exit $$status
 
 ci-flow:
 	rm -rf $(FLOW)
 	$(MAKE) place
+	$(MAKE) table-drivers
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
 	$(SIGNOFF) run signoff/pinega_hec.toml --early $(FLOW)/5_place.odb
@@ -158,7 +160,7 @@ FORCE:
 # function checks of the project's own
 CHECKS := build/checks
 
-.PHONY: ci model-test bench cases xcheck latency
+.PHONY: ci model-test bench cases xcheck latency table-reset table-drivers
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -176,6 +178,16 @@ xcheck:
 latency:
 	scripts/icarus_check.sh latency_tb tests/latency_tb.sv $(CHECKS)
 
-ci: model-test bench xcheck latency ci-flow
+table-reset:
+	scripts/icarus_check.sh table_reset_tb tests/table_reset_tb.sv $(CHECKS)
+
+NETLIST ?= $(FLOW)/1_synth.v
+
+table-drivers: $(NETLIST)
+	NETLIST=$(NETLIST) sta -no_init -exit scripts/check_table_drivers.tcl > $(NETLIST).tables.log 2>&1 || true
+	@grep -v '^$$' $(NETLIST).tables.log | tail -n 6
+	@tail -n 1 $(NETLIST).tables.log | grep -q '^TABLES PASS'
+
+ci: model-test bench xcheck latency table-reset ci-flow
 
 include scripts/scan_shift.mk

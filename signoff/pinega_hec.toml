@@ -55,7 +55,7 @@ reason = "each domain's reset is asserted at once and released through that doma
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset.stage2"]
-reason = "the core reset also clears the port's acknowledge synchronizer, so that no acknowledge is seen while the core is in reset"
+reason = "the core reset also clears the port's own reset synchronizer on reg_clk, which clears the request and the acknowledge at once and releases them two reg_clk edges after the core"
 
 [power]
 workload = "test=workload"
@@ -71,3 +71,13 @@ says = "XCHECK FAIL"
 patch = "tests/faults/packer_half_rate.patch"
 command = "make latency"
 says = "LATENCY FAIL"
+
+[[fault]]
+patch = "tests/faults/table_stall_async.patch"
+command = "make table-drivers"
+says = "TABLES FAIL"
+
+[[fault]]
+patch = "tests/faults/table_kind_async.patch"
+command = "make table-reset"
+says = "TABLES FAIL"

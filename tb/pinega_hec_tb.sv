@@ -26,6 +26,7 @@ module pinega_hec_tb;
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_BURSTS = 2;
+    localparam int READY_LOW = 3;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
@@ -53,6 +54,7 @@ module pinega_hec_tb;
     logic [31:0] reg_wdata = '0;
     logic        reg_ack;
     logic [31:0] reg_rdata;
+    logic        reg_error;
     logic        scan_en = 1'b0;
     logic        test_mode = 1'b0;
     logic [7:0]  scan_in = '0;
@@ -126,10 +128,13 @@ module pinega_hec_tb;
     // register port state
     int ack_timeout = 4000;
     int last_access_edges = 0;
+    logic ack_error = 1'b0;
     real idle_edge_ns = -1.0;
     bit previous_ack = 1'b0;
     bit previous_req = 1'b0;
     logic [31:0] previous_rdata = '0;
+    logic previous_error = 1'b0;
+    int core_release_edges = 0;
 
     logic [31:0] random_state [0:3];
 
@@ -293,6 +298,7 @@ module pinega_hec_tb;
             end
         end while (!reg_ack);
         rdata = reg_rdata;
+        ack_error = reg_error;
     endtask
 
     task automatic reg_lower();
@@ -317,6 +323,10 @@ module pinega_hec_tb;
     task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata);
         reg_raise(write, address, data);
         reg_await_ack(rdata, last_access_edges);
+        if (ack_error !== 1'b0) begin
+            fail($sformatf("%s %03h: reg_error %b with a normal acknowledge", write ? "write" : "read", address,
+                           ack_error));
+        end
         reg_lower();
         reg_await_idle();
     endtask
@@ -604,6 +614,7 @@ module pinega_hec_tb;
                     default: pkt_ready = chance(2, 10);
                 endcase
             end
+            READY_LOW: pkt_ready = 1'b0;
             default: pkt_ready = 1'b1;
         endcase
     end
@@ -704,21 +715,43 @@ module pinega_hec_tb;
 
     // register port checks
     always @(posedge reg_clk) begin
+        if (!rst_n) begin
+            core_release_edges = 0;
+        end else if (core_release_edges < 3) begin
+            core_release_edges++;
+        end
         if (checks_on) begin
             if (!reg_rst_n && reg_ack) begin
                 fail("reg_ack high while reg_rst_n is held");
             end
+            if (!rst_n && reg_ack) begin
+                fail("reg_ack high while rst_n is held");
+            end
+            if ((!reg_rst_n || !rst_n) && reg_error !== 1'b0) begin
+                fail($sformatf("reg_error %b while a reset is held (rst_n %b, reg_rst_n %b)", reg_error, rst_n,
+                               reg_rst_n));
+            end
+            if (rst_n && core_release_edges <= 2 && reg_ack) begin
+                fail("reg_ack high within two reg_clk edges of the core reset ending");
+            end
             if (reg_ack && !previous_ack && !previous_req) begin
                 fail("reg_ack rose with no request pending");
+            end
+            if (reg_ack && $isunknown(reg_error)) begin
+                fail("reg_error unknown while reg_ack is high");
             end
             if (reg_ack && previous_ack && reg_rdata !== previous_rdata) begin
                 fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack is high", previous_rdata,
                                reg_rdata));
             end
+            if (reg_ack && previous_ack && reg_error !== previous_error) begin
+                fail($sformatf("reg_error changed from %b to %b while reg_ack is high", previous_error, reg_error));
+            end
         end
         previous_ack = reg_ack;
         previous_req = reg_req;
         previous_rdata = reg_rdata;
+        previous_error = reg_error;
     end
 
     always @(posedge reg_ack) begin
@@ -996,97 +1029,194 @@ module pinega_hec_tb;
         finish_traffic();
     endtask
 
-    // handshake phases at which a reset is asserted
-    localparam int NOT_SEEN = 0;
-    localparam int PERFORMED = 1;
-    localparam int ACK_HIGH = 2;
-    localparam int ACK_FALLING = 3;
+    // handshake phases at which a core reset is asserted
+    localparam int RAISED = 0;
+    localparam int TAKEN = 1;
+    localparam int PERFORMED = 2;
+    localparam int ACK_HIGH = 3;
+    localparam int ACK_FALLING = 4;
+    localparam int RAISED_IN_RESET = 5;
+
+    // accesses met by a core reset
+    localparam int CONFIG_WRITE = 0;
+    localparam int TABLE_READ = 1;
+    localparam int REFUSED_WRITE = 2;
+
+    function automatic logic [31:0] config_reset_value(logic [11:0] address);
+        case (address)
+            CODER: return CODER_RESET;
+            PACKET: return PACKET_RESET;
+            default: return 32'h0;
+        endcase
+    endfunction
 
     // lead is how many reg_clk edges ahead of the calibrated ack the reset falls in the PERFORMED phase
-    task automatic core_reset_at(int phase, int lead, bit table_read);
+    task automatic core_reset_at(int phase, int lead, int access);
+        string phase_names [0:5];
         logic [31:0] rdata;
         logic [31:0] expected;
-        int edges;
-        logic [11:0] address;
         logic [31:0] value;
+        logic [11:0] address;
+        bit write;
+        int lane;
+        int edges;
 
+        phase_names = '{"request raised", "request taken", "access performed", "ack high", "ack falling",
+                        "request raised in reset"};
         load_case("short");
         apply_registers(1'b1, 1'b1);
         idle_percent = 75;
         idle_max = 2;
         start_traffic();
         await_position(0, lane_count[0] / 4);
-        if (table_read) begin
-            address = TABLE0 + 12'(random_below(3, 1024));
-            value = 0;
-            expected = table_shadow[address - TABLE0];
-        end else begin
-            address = BANDS + 12'(random_below(3, 3));
-            value = 32'h0000_0005 + 32'(random_below(3, 16));
-            expected = 0;
-        end
-
-        case (phase)
-            NOT_SEEN: begin
-                reg_raise(!table_read, address, value);
-                #1.0;
-                core_reset_assert();
-                hold_reset(4);
-                core_reset_release();
-                reg_await_ack(rdata, edges);
+        case (access)
+            TABLE_READ: begin
+                address = TABLE0 + 12'(random_below(3, 1024));
+                write = 1'b0;
+                value = 32'h0;
+                expected = table_shadow[address - TABLE0];
             end
-            PERFORMED: begin
-                reg_access(!table_read, address, table_read ? 32'h0 : case_config[address[2:0]], rdata);
-                edges = last_access_edges;
-                reg_raise(!table_read, address, value);
-                repeat (edges - lead) @(posedge reg_clk);
-                #20.0;
-                core_reset_assert();
-                hold_reset(4);
-                core_reset_release();
-                reg_await_ack(rdata, edges);
-            end
-            ACK_HIGH: begin
-                reg_raise(!table_read, address, value);
-                reg_await_ack(rdata, edges);
-                #1.0;
-                core_reset_assert();
-                hold_reset(4);
-                if (reg_ack) begin
-                    fail("reg_ack stays high through a core reset");
-                end
-                core_reset_release();
-                reg_await_ack(rdata, edges);
+            REFUSED_WRITE: begin
+                address = TABLE0 + 12'(random_below(3, 1024));
+                write = 1'b1;
+                value = ~table_shadow[address - TABLE0];
+                expected = 32'h1;
             end
             default: begin
+                address = BANDS + 12'(random_below(3, 3));
+                write = 1'b1;
+                value = 32'h0000_0005 + 32'(random_below(3, 16));
+                expected = 32'h0;
+            end
+        endcase
+        lane = int'(address[9]);
+
+        case (phase)
+            RAISED: begin
+                reg_raise(write, address, value);
+                #1.0;
+                core_reset_assert();
+                hold_reset(4);
+            end
+            TAKEN: begin
+                reg_raise(write, address, value);
+                @(posedge reg_clk);
+                #1.0;
+                core_reset_assert();
+                hold_reset(4);
+            end
+            PERFORMED: begin
+                // the configuration write that sets the timing keeps the case's own value
+                reg_access(write, address, (access == CONFIG_WRITE) ? case_config[address[2:0]] : value, rdata);
+                if (rdata !== expected) begin
+                    fail($sformatf("core reset: access to %03h ahead of the reset returned %08h, expected %08h",
+                                   address, rdata, expected));
+                end
+                edges = last_access_edges;
+                reg_raise(write, address, value);
+                repeat (edges - lead) @(posedge reg_clk);
+                #20.0;
+                if (access == REFUSED_WRITE && lane_done[lane]) begin
+                    fail($sformatf("core reset: lane %0d finished before the refused write to %03h was cut off",
+                                   lane, address));
+                end
+                core_reset_assert();
+                hold_reset(4);
+            end
+            ACK_HIGH: begin
+                reg_raise(write, address, value);
+                reg_await_ack(rdata, edges);
+                if (ack_error !== 1'b0 || rdata !== expected) begin
+                    fail($sformatf("core reset: access to %03h ahead of the reset returned %08h with reg_error %b",
+                                   address, rdata, ack_error));
+                end
+                #1.0;
+                core_reset_assert();
+                #1.0;
+                if (reg_ack !== 1'b0) begin
+                    fail("reg_ack still high 1 ns after rst_n fell");
+                end
+                hold_reset(4);
+            end
+            ACK_FALLING: begin
                 reg_raise(1'b1, CODER, 32'h0008_0A08);
                 reg_await_ack(rdata, edges);
+                if (ack_error !== 1'b0 || rdata !== 32'h0) begin
+                    fail($sformatf("core reset: write to CODER ahead of the reset returned %08h with reg_error %b",
+                                   rdata, ack_error));
+                end
                 reg_lower();
                 #1.0;
                 core_reset_assert();
                 hold_reset(4);
-                core_reset_release();
-                address = CODER;
-                expected = CODER_RESET;
-                reg_raise(1'b0, address, 32'h0);
-                reg_await_ack(rdata, edges);
+            end
+            default: begin
+                // the port sees the reset through a synchronizer, so the request comes after its first two edges
+                @(posedge reg_clk);
+                #3.0;
+                core_reset_assert();
+                repeat (2) @(posedge reg_clk);
+                reg_raise(write, address, value);
+                hold_reset(3);
             end
         endcase
-        if (rdata !== expected) begin
-            fail($sformatf("core reset at phase %0d: access to %03h returned %08h, expected %08h", phase, address,
-                           rdata, expected));
+        core_reset_release();
+
+        // the first reg_clk cycle after the reset
+        if (phase == ACK_FALLING) begin
+            address = CODER;
+            expected = CODER_RESET;
+            reg_raise(1'b0, CODER, 32'h0);
+        end
+        reg_await_ack(rdata, edges);
+
+        // a request held from before the reset is ended with reg_error, one raised in it is served
+        case (phase)
+            RAISED: begin
+                $display("core reset 1 ns after reg_req rose: access to %03h acknowledged with reg_error %b",
+                         address, ack_error);
+            end
+            TAKEN, PERFORMED, ACK_HIGH: begin
+                if (ack_error !== 1'b1) begin
+                    fail($sformatf("core reset at %s: access to %03h acknowledged with reg_error %b, expected 1",
+                                   phase_names[phase], address, ack_error));
+                end
+            end
+            default: begin
+                if (ack_error !== 1'b0) begin
+                    fail($sformatf("core reset at %s: access to %03h acknowledged with reg_error %b, expected 0",
+                                   phase_names[phase], address, ack_error));
+                end
+            end
+        endcase
+        if (ack_error === 1'b0 && rdata !== expected) begin
+            fail($sformatf("core reset at %s: access to %03h returned %08h, expected %08h", phase_names[phase],
+                           address, rdata, expected));
+        end
+        if ($isunknown(ack_error)) begin
+            fail($sformatf("core reset at %s: reg_error unknown with reg_ack", phase_names[phase]));
         end
         reg_lower();
         reg_await_idle();
         abort_traffic();
 
-        // a write repeated after the reset stands, otherwise the configuration is back at reset
+        // a configuration write ended by the reset is lost with the rest of the configuration
         if (phase == ACK_FALLING) begin
             reg_read_expect(BANDS, 0);
             reg_read_expect(ACC_INIT, 0);
             reg_read_expect(PACKET, PACKET_RESET);
-        end else if (!table_read) begin
-            reg_read_expect(address, value);
+        end else if (access == CONFIG_WRITE) begin
+            reg_read_expect(address, (ack_error === 1'b0) ? value : config_reset_value(address));
+        end
+
+        // the reset closed every segment, so a repeat of the refused write would now be done
+        if (access == REFUSED_WRITE) begin
+            reg_access(1'b0, address, 32'h0, rdata);
+            if (rdata !== table_shadow[address - TABLE0]) begin
+                fail($sformatf("core reset: table word %03h reads %08h after a cut-off refused write, expected %08h",
+                               address, rdata, table_shadow[address - TABLE0]));
+                reg_write_expect(address, table_shadow[address - TABLE0], 0);
+            end
         end
         reg_read_expect(STATUS, 0, 32'hF);
 
@@ -1098,13 +1228,17 @@ module pinega_hec_tb;
     endtask
 
     task automatic test_core_reset();
-        core_reset_at(NOT_SEEN, 0, 1'b0);
-        core_reset_at(PERFORMED, 2, 1'b0);
-        core_reset_at(PERFORMED, 3, 1'b0);
-        core_reset_at(PERFORMED, 2, 1'b1);
-        core_reset_at(ACK_HIGH, 0, 1'b0);
-        core_reset_at(ACK_HIGH, 0, 1'b1);
-        core_reset_at(ACK_FALLING, 0, 1'b0);
+        core_reset_at(RAISED, 0, CONFIG_WRITE);
+        core_reset_at(TAKEN, 0, CONFIG_WRITE);
+        core_reset_at(RAISED_IN_RESET, 0, CONFIG_WRITE);
+        core_reset_at(RAISED_IN_RESET, 0, TABLE_READ);
+        core_reset_at(PERFORMED, 2, CONFIG_WRITE);
+        core_reset_at(PERFORMED, 3, CONFIG_WRITE);
+        core_reset_at(PERFORMED, 2, TABLE_READ);
+        core_reset_at(PERFORMED, 2, REFUSED_WRITE);
+        core_reset_at(ACK_HIGH, 0, CONFIG_WRITE);
+        core_reset_at(ACK_HIGH, 0, TABLE_READ);
+        core_reset_at(ACK_FALLING, 0, CONFIG_WRITE);
     endtask
 
     // register-port reset at one phase, while the core codes the workload
@@ -1137,6 +1271,9 @@ module pinega_hec_tb;
             end
             3: begin
                 // request seen by the core for one cycle: the reset follows the first core edge that samples it
+                // The port may hold off a request raised just after reg_ack falls, so the handshake is left
+                // idle first to have the request taken at the next edge.
+                repeat (4) @(posedge reg_clk);
                 reg_raise(1'b1, address, value);
                 @(posedge reg_clk);
                 #0.5;
@@ -1150,6 +1287,10 @@ module pinega_hec_tb;
                 // ack high
                 reg_raise(1'b1, address, value);
                 reg_await_ack(rdata, edges);
+                if (rdata !== 32'h0 || ack_error !== 1'b0) begin
+                    fail($sformatf("write %08h to %03h: status %0h with reg_error %b", value, address, rdata,
+                                   ack_error));
+                end
                 #1.0;
                 reg_rst_n = 1'b0;
                 @(posedge reg_clk);
@@ -1189,6 +1330,71 @@ module pinega_hec_tb;
         read_table_expect(next_address);
     endtask
 
+    // register-port reset while a lane 0 table read waits behind a stalled lane
+    task automatic reg_reset_behind_stall();
+        logic [11:0] address;
+        logic [31:0] packet_words;
+        logic [31:0] rdata;
+        int stalled;
+        int edges;
+
+        // a word other than 0, so that the read's data cannot pass for a write status
+        address = TABLE0 + 12'(random_below(3, 512));
+        while (table_shadow[address - TABLE0] == 0) begin
+            address = TABLE0 + ((address - TABLE0 + 12'd1) & 12'h1FF);
+        end
+        packet_words = 32'h0000_000F;
+
+        // pkt_ready held low until the lane 0 regions are full
+        load_case("workload");
+        apply_registers(1'b1, 1'b1);
+        ready_mode = READY_LOW;
+        start_traffic();
+        stalled = 0;
+        while (stalled < 200) begin
+            @(posedge clk);
+            stalled = (res0_valid && !res0_ready) ? stalled + 1 : 0;
+            if (lane_done[0]) begin
+                stop("reg_reset: lane 0 ran to the end of workload without stalling");
+            end
+        end
+        reg_read_expect(STATUS, 32'hF, 32'hF);
+
+        // the read reaches the core but gets no bubble
+        reg_raise(1'b0, address, 32'h0);
+        repeat (24) begin
+            @(posedge reg_clk);
+            if (reg_ack) begin
+                stop($sformatf("reg_reset: read of %03h acknowledged while lane 0 is stalled", address));
+            end
+        end
+        reg_rst_n = 1'b0;
+        reg_lower();
+        hold_reset(3);
+        reg_rst_n = 1'b1;
+
+        // the write must wait for the cut-off read, which waits for the lane
+        reg_raise(1'b1, PACKET, packet_words);
+        edges = 0;
+        while (edges < 24 && !reg_ack) begin
+            @(posedge reg_clk);
+            edges++;
+        end
+        if (reg_ack) begin
+            fail("reg_reset: write to PACKET acknowledged before the cut-off table read could finish");
+        end
+        ready_mode = READY_ALWAYS;
+        reg_await_ack(rdata, edges);
+        if (rdata !== 32'h0 || ack_error !== 1'b0) begin
+            fail($sformatf("reg_reset: write to PACKET after the cut-off read of %03h returned %08h with reg_error %b",
+                           address, rdata, ack_error));
+        end
+        reg_lower();
+        reg_await_idle();
+        reg_read_expect(PACKET, packet_words);
+        finish_traffic();
+    endtask
+
     task automatic test_reg_reset();
         load_case("workload");
         apply_registers(1'b1, 1'b1);
@@ -1206,6 +1412,7 @@ module pinega_hec_tb;
         end
         reg_reset_in_table_wait();
         finish_traffic();
+        reg_reset_behind_stall();
         run_case("short");
     endtask
 

@@ -32,6 +32,7 @@ module latency_tb;
     logic [31:0] reg_wdata = '0;
     logic        reg_ack;
     logic [31:0] reg_rdata;
+    logic        reg_error;
     logic        scan_en = 1'b0;
     logic        test_mode = 1'b0;
     logic [7:0]  scan_in = '0;

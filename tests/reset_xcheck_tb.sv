@@ -28,6 +28,7 @@ module reset_xcheck_tb;
     logic [31:0] reg_wdata;
     logic        reg_ack;
     logic [31:0] reg_rdata;
+    logic        reg_error;
     logic        scan_en;
     logic        test_mode;
     logic [7:0]  scan_in;
@@ -44,9 +45,9 @@ module reset_xcheck_tb;
     // each bit on its own, since $isunknown of a concatenation misreads in Icarus
     task automatic check_controls(input string phase);
         if ($isunknown(res0_ready) || $isunknown(res1_ready) || $isunknown(pkt_valid)
-            || $isunknown(pkt_last) || $isunknown(reg_ack)) begin
-            $display("XCHECK FAIL %s at %0t: res0_ready=%b res1_ready=%b pkt_valid=%b pkt_last=%b reg_ack=%b",
-                     phase, $time, res0_ready, res1_ready, pkt_valid, pkt_last, reg_ack);
+            || $isunknown(pkt_last) || $isunknown(reg_ack) || $isunknown(reg_error)) begin
+            $display("XCHECK FAIL %s at %0t: res0_ready=%b res1_ready=%b pkt_valid=%b pkt_last=%b reg_ack=%b reg_error=%b",
+                     phase, $time, res0_ready, res1_ready, pkt_valid, pkt_last, reg_ack, reg_error);
             errors = errors + 1;
         end
     endtask

@@ -47,6 +47,7 @@ module scan_shift_tb;
         .reg_wdata    (32'd0),
         .reg_ack      (),
         .reg_rdata    (),
+        .reg_error    (),
         .scan_en      (scan_en),
         .test_mode    (test_mode),
         .scan_in      (scan_in),
