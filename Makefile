@@ -183,7 +183,7 @@ table-reset:
 
 NETLIST ?= $(FLOW)/1_synth.v
 
-table-drivers: $(NETLIST)
+table-drivers:
 	NETLIST=$(NETLIST) sta -no_init -exit scripts/check_table_drivers.tcl > $(NETLIST).tables.log 2>&1 || true
 	@grep -v '^$$' $(NETLIST).tables.log | tail -n 6
 	@tail -n 1 $(NETLIST).tables.log | grep -q '^TABLES PASS'

@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements, by
 reviewers who had no part in it, hunting ordinary operation, limits and mode
 changes, and the budgets. Each row gives the failing case they showed, the fix
 now in the specification and the test or run that covers it. R12 records a
-later change to the pipeline, reviewed the same way.
+later change to the pipeline, reviewed the same way. R13 to R15 come from a
+second review of the plan after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,46 @@ later change to the pipeline, reviewed the same way.
        a cycle. One segment alone runs at half rate for every code, and
        forwarding at distance one cannot occur.
      - Bench runs ``one_segment`` (rate) and ``forwarding`` (idle gaps).
+   * - R13
+     - A lane codes, so its table macro is read every cycle. ``rst_n`` falls
+       0.3 ns after a clock edge and clears the stall and item-kind flops
+       that select the table address and enable. The address then moves
+       inside the macro's 0.85 ns address hold window, which can open two
+       word lines and damage words loaded only at boot. Timing analysis
+       checks reset release alone, and RTL simulation keeps the memory
+       contents, so no existing test saw it.
+     - major
+     - The flops in the logic-only fan-in of the table macros' inputs take a
+       synchronous reset, the core reset through two more flops. The ready
+       and valid outputs still clear at once.
+     - ``make table-drivers`` on the synthesized and routed netlists (failed
+       on the frozen netlist with 14 such flops), ``make table-reset`` with
+       resets 0.3 ns after an edge (failed on the frozen RTL with 9 input
+       changes between edges), and two faults in the sign-off configuration.
+   * - R14
+     - ``pkt_ready`` stays low until lane 0 stalls, and a lane 0 table read
+       waits for a bubble. ``reg_rst_n`` is pulsed and the host writes a
+       configuration register. When the lane moves, the core finishes the
+       old read while the new request is high, and its acknowledge could
+       answer the write, which was never done.
+     - major
+     - Already handled. The core copies the fields when it starts an access,
+       finishes an access whose request fell without acknowledging it, and
+       then serves the next request as a new access.
+     - Bench run ``reg_reset``, table read behind a stalled lane (passed on
+       the frozen RTL and on the current one).
+   * - R15
+     - The core has answered a read and its acknowledge is in the port's
+       synchronizer when ``rst_n`` pulses alone. The core comes out of reset,
+       sees the request still high and performs the access again, reloading
+       the read data while the port may sample it. A cut-off table write
+       that was refused is then done after the reset.
+     - major
+     - The port takes the core reset through a reset synchronizer of its own,
+       which clears the request and ``reg_ack`` at once and releases them two
+       ``reg_clk`` edges after the core, so the core sees the request low
+       first. An access cut off this way ends with the new output
+       ``reg_error``, and no access is performed twice.
+     - Bench run ``core_reset``: a refused table write cut off after the core
+       performed it must leave the word unchanged (failed on the frozen RTL),
+       and every phase of the new outcome table.

@@ -45,7 +45,13 @@ Start-up
 After power-up the code tables hold random data and must be loaded over the
 register port before the first segment, together with CODER, BANDS, ACC_INIT
 and PACKET. A core reset keeps the tables, so only the configuration needs
-to be written again after it.
+to be written again after it. Scan test can overwrite the tables, which must be
+loaded again after it.
+
+A register access that is open when the core reset asserts ends with
+``reg_ack`` and ``reg_error`` at 1 once the core has left reset. The host
+should then repeat it if it still applies: a configuration write was lost to
+the reset, and a table write may or may not have been done.
 
 Test
 ----

@@ -334,3 +334,8 @@ The RTL is frozen at commit 4356ff9, after the first pass through clock tree,
 routing and a whole sign-off run, whose failures lie in the layout and not in
 the RTL. A later change of the RTL needs a reason from a timing or sign-off
 report, a review finding or a failing test, and is recorded with it.
+
+Review findings R13 and R15 changed the RTL after the freeze, at commit
+66049c0: the synchronous reset of the table drivers and the register port's
+own view of the core reset, with the output ``reg_error``. The layout was
+rebuilt from that commit.
