@@ -74,8 +74,7 @@ says = "LATENCY FAIL"
 
 [[fault]]
 patch = "tests/faults/table_stall_async.patch"
-build = "make synth"
-command = "make table-drivers"
+command = "make synth table-drivers"
 says = "TABLES FAIL"
 
 [[fault]]

@@ -16,21 +16,25 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the
 design review in [doc/design_review.rst](doc/design_review.rst). The runs of
 the flow are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** `signoff run signoff/pinega_hec.toml --record` on the build of
-the second whole `make signoff` (a clean build of commit db186c8) gave
-SIGNOFF PASS, and the project's own checks (floorplan and scan targets,
-four-state reset run, latency, scan shift through the routed netlist)
-passed on it. The `make signoff` run itself had ended in SIGNOFF FAIL only
-because `runs/signoff.csv` did not exist yet; a `make signoff` that passes
-in one go has not been repeated since the file was committed. Nothing
-stands in `signoff/pending`. The late kit update and its ECO are not done.
+**Sign-off.** A second review of the plan changed the RTL after its first
+freeze (review rows R13 to R15): the registers ahead of the code tables now
+take the core reset at a clock edge, and the register port ends an access cut
+off by a core reset with the new output `reg_error` instead of performing it
+again. The layout was rebuilt from commit 66049c0. The whole sign-off run
+with `--record` on that build (run `s2_record`, flow of commit 0f3f22b)
+passed every check but `faults`, whose new table-driver entry could not run
+on a copy without a build; the entry was corrected and `signoff run --only
+faults` then passed. A `make signoff` from a clean checkout with the record
+in place is the run that signs the design off; its outcome is given in
+[runs/reset_review.rst](runs/reset_review.rst). Nothing stands in
+`signoff/pending`. The late kit update and its ECO are not done.
 
 ## Targets and results
 
-All figures come from the recorded whole sign-off run on the second
-`make signoff` build, the frozen RTL (commit 4356ff9) with the flow
-committed in db186c8 (record [runs/signoff.rst](runs/signoff.rst), figures
-in [runs/signoff.csv](runs/signoff.csv)), except the latency, which
+All figures come from the recorded sign-off run `s2_record` on the build of
+commit 66049c0 (RTL) with the flow of commit 0f3f22b (record
+[runs/reset_review.rst](runs/reset_review.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)), except the latency, which
 `make latency` measures on the RTL.
 
 | target | limit | measured | status |
@@ -39,37 +43,34 @@ in [runs/signoff.csv](runs/signoff.csv)), except the latency, which
 | one segment alone (review R3) | 57.5 Msamples/s stated | 57.56 Msamples/s | met |
 | latency, acceptance to Golomb codeword in the packer | at most 12 cycles | 8 cycles | met |
 | packet stream against the model, 12 runs | bit for bit, RTL and netlists | 12 of 12 BENCH PASS, gate simulation passed | met |
-| line and branch coverage | 90% | 100% lines, 99.6% branches | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | met |
+| line and branch coverage | 90% | 100% lines, 99.2% branches | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors, all equivalent) | met |
 | four-state reset run, control outputs known | no unknown | none unknown (`make xcheck`) | met |
+| code tables under a core reset (R13) | inputs change only at clock edges | no register with an asynchronous reset ahead of either table in the routed netlist; no change between edges in simulation | met |
+| register access cut off by a core reset (R15) | never performed twice | ended with `reg_error`, refused write not repeated (bench `core_reset`) | met |
 | scan shift through all eight chains | every chain | 8 of 8 pass on the placed and routed netlists (`make scan-shift`) | met |
-| setup slack, func, slow / typical / fast | at least 0 | +0.357 / +1.328 / +1.883 ns | met |
-| hold slack, func, slow / typical / fast | at least 0 | +0.104 / +0.084 / +0.029 ns | met |
-| setup slack, shift, slow | at least 0 | +4.642 ns | met |
-| port skew against the mean arrival | 300 ps | 183 ps | met |
-| core_clk insertion delay, slow | short | 1.89 ns mean | met |
-| starting utilization | 52% | 51.9% at the floorplan, 54.1% routed | met |
-| placed cells | about 32,000 | 32,368 | met |
+| setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | met |
+| hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | met |
+| setup slack, shift, slow | at least 0 | +3.861 ns | met |
+| port skew against the mean arrival | 300 ps | 162 ps | met |
+| core_clk insertion delay, slow | short | 1.91 ns mean | met |
+| starting utilization | 52% | 51.9% at the floorplan, 54.2% routed | met |
+| placed cells | about 32,000 | 32,378 | met |
 | die, 3:2 | near 2,055 x 1,370 um | 1,959.7 x 1,306.5 um | met |
-| static IR drop per rail | 3% | 0.104% (1.24 mV) | met |
-| power, workload | none | 59.6 mW | recorded |
+| static IR drop per rail | 3% | 0.103% (1.24 mV) | met |
+| power, workload | none | 60.1 mW | recorded |
 | routing checker, DRC | no marker | 0, 0 | met |
 | LVS | clean | clean | met |
 | equivalence, crossings, structure, electrical, antennas | pass | pass | met |
 | record of the main figures | runs/signoff.csv | written by the recorded run | met |
 
-The first whole run missed hold at the lane 0 statistics write port by
-0.110 ns and left 31,403 minimum-area markers, because the route stage
-wrote its database after an extraction that dropped the router's patches.
-Both are fixed in the flow (record [runs/signoff.rst](runs/signoff.rst)).
-
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its code sets, the RTL
-(frozen at 4356ff9), the testbench with all twelve runs, coverage and
-mutants, the constraints of both modes, and the flow from synthesis to GDS
-with a whole sign-off run that passed. One mutant can survive and cannot
-change an output (tb/README.rst says why).
+(frozen again at 66049c0 after review rows R13 and R15), the testbench with
+all twelve runs, coverage and mutants, the constraints of both modes, and the
+flow from synthesis to GDS. Three mutants can survive and cannot change an
+output (tb/README.rst says why).
 
 Open: a single `make signoff` run that passes from a clean checkout; the
 hand-off views (`make views`) checked against that run; the late kit update
@@ -89,9 +90,10 @@ SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench, coverage and mutants, four-state reset check, latency, flow through global placement, floorplan check, scan shift and early sign-off |
+| `make ci` | the test command: model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off |
 | `make place`, `make gds` | the flow into `build/flow`, through placement or to GDS |
 | `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks |
+| `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
 | `make views` | GDS, LEF, Liberty per corner, SPEF, netlist and SDC under `build/views` |
 | `make cases` | regenerates `tests/cases` from the model |
 
