@@ -29,4 +29,9 @@ write port 1.0 ns, global   global route  +0.032    0.000     +0.051    0       
 write port 1.0 ns, routed   route         +0.496    0.000     +0.038    0          0       1,323,329 (54%)      signoff.rst
 write port 1.0 ns, sign-off sign-off      +0.357    0.000     +0.029    0          0       54.1% utilization    signoff.rst
 recorded run                sign-off      +0.357    0.000     +0.029    0          0       54.1% utilization    signoff.rst
+reset review, placed        placement     +0.155    0.000     -0.427    0          \-      1,267,035 (52%)      reset_review.rst
+reset review, tree          clock tree    +0.114    0.000     +0.050    \-         \-      \-                   reset_review.rst
+reset review, global        global route  +0.003    0.000     +0.050    0          \-      1,324,575 (54%)      reset_review.rst
+reset review, routed        route         +0.530    0.000     +0.040    0          0       1,324,998 (54%)      reset_review.rst
+reset review, recorded      sign-off      +0.382    0.000     +0.035    0          0       54.2% utilization    reset_review.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================

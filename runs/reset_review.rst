@@ -90,3 +90,46 @@ checks passed on the routed build: floorplan and scan targets (seven core
 chains of 597 flops and chain 7 of 89), the four-state reset run, latency
 (8 cycles), the table reset simulation, the table-driver check on the routed
 netlist and the scan shift through all eight chains.
+
+Sign-off
+--------
+
+``signoff run signoff/pinega_hec.toml --record`` on that build (run
+``s2_record``) passed 29 checks and wrote the main figures to
+``runs/signoff.csv``. Only ``faults`` failed, on the new table-driver entry::
+
+    error table_stall_async: the command fails without the fault: make: *** [Makefile:189: table-drivers] Error 1
+
+The fault's clean copy had no synthesized netlist, because the entry named
+its synthesis as a build step, which runs only with the fault planted. The
+entry's command is now ``make synth table-drivers``, and ``signoff run
+--only faults`` then passed all four faults.
+
+================================== ============ ============ ============
+figure                             slow         typical      fast
+================================== ============ ============ ============
+setup slack, func (ns)             +0.382       +1.387       +1.909
+hold slack, func (ns)              +0.171       +0.089       +0.035
+setup slack, shift (ns)            +3.861       +5.806       +6.906
+hold slack, shift (ns)             +0.171       +0.089       +0.035
+core_clk mean arrival (ns)         1.909        1.213        0.821
+================================== ============ ============ ============
+
+========================================= ====================== ======================
+figure                                    frozen RTL (4356ff9)   this build
+========================================= ====================== ======================
+placed cells (logic cells)                32,368 (25,822)        32,378 (25,876)
+registers                                 4,261                  4,268
+utilization, routed                       54.1%                  54.2%
+clock skew, port skew                     0.476 ns, 0.183 ns     0.407 ns, 0.162 ns
+power on the workload                     59.6 mW                60.1 mW
+static IR drop                            0.104% (1.24 mV)       0.103% (1.24 mV)
+wire length, vias                         1.82 m, 225,655        1.82 m, 227,663
+DRC markers, router markers               0, 0                   0, 0
+mutants caught, all and control           29 of 30, 19 of 20     28 of 30, 19 of 20
+========================================= ====================== ======================
+
+DRC set the length of the run, about 35 minutes. Gate simulation passed all twelve runs
+on the synthesized and the routed netlist from three random starts and from
+all ones, and the crossings check passed with the port's new reset
+synchronizer under the core reset's entry.
