@@ -310,11 +310,13 @@ would reach a memory or a handshake between clock edges:
   ``reg_error`` at once and holds them until two ``reg_clk`` edges after
   the core reset releases, so the core, which comes out of reset first,
   always sees the request low before it can serve another one. A flag that
-  only ``reg_rst_n`` clears records that the host still waits on an access,
-  and once the port leaves that reset, such an access is ended with
-  ``reg_error``. The acknowledge synchronizer is not cleared by the core
-  reset, so no flop of the port samples a signal that changed between
-  ``reg_clk`` edges.
+  only ``reg_rst_n`` clears records that the host still waits on an access.
+  Once a two-flop copy of the synchronizer's output shows the core out of
+  reset, such an access is ended with ``reg_error``, and a new request is
+  started only while that copy is high. The acknowledge synchronizer is not
+  cleared by the core reset, so every decision of the port rests on
+  synchronized signals, and the asynchronous clear acts only on single flops
+  whose cleared state is safe.
 
 Lane count
 ----------
