@@ -12,7 +12,7 @@ export RTL_FILES
 export FLOW_DIR := $(FLOW)
 
 .PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image \
-	layout-image clock-report views signoff clean-flow FORCE
+	layout-image clock-report views views-check signoff clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 scan: $(FLOW)/2_scan.odb
@@ -131,6 +131,17 @@ views: $(FLOW)/9_final.gds
 			> $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 
+# each corner's SPEF against the sign-off run's extraction of the same layout
+SIGNOFF_RUN ?= build/signoff/pinega_hec
+VIEW_SCALE := slow_1p08V_125C:1.12 typ_1p20V_25C:1.0 fast_1p32V_m40C:0.88
+
+views-check:
+	for entry in $(VIEW_SCALE); do \
+		corner=$${entry%%:*}; \
+		$(PYTHON) scripts/compare_views.py $(VIEWS)/pinega_hec_$$corner.spef \
+			$(SIGNOFF_RUN)/parasitics/$$corner.spef $${entry##*:} || exit 1; \
+	done
+
 # A whole sign-off run from a clean build, then the project's own checks.
 # Every part runs and the target fails if any of them did.
 signoff:
@@ -140,6 +151,7 @@ signoff:
 	$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j 8 || status=1; \
 	$(MAKE) -k check-floorplan xcheck latency table-reset table-drivers scan-shift SCAN_DB=$(FLOW)/9_final.odb \
 		NETLIST=$(FLOW)/9_final.v || status=1; \
+	$(MAKE) views views-check || status=1; \
 	exit $$status
 
 ci-flow:

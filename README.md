@@ -92,9 +92,10 @@ SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off |
 | `make place`, `make gds` | the flow into `build/flow`, through placement or to GDS |
-| `make signoff` | a clean build to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | a clean build to GDS, the whole sign-off run, the project's own checks, the hand-off views and their check |
 | `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
 | `make views` | GDS, LEF, Liberty per corner, SPEF, netlist and SDC under `build/views` |
+| `make views-check` | each corner's SPEF under `build/views` against the extraction of the sign-off run in `SIGNOFF_RUN` (`build/signoff/pinega_hec` by default), net by net |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
