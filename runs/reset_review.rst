@@ -133,3 +133,14 @@ DRC set the length of the run, about 35 minutes. Gate simulation passed all twel
 on the synthesized and the routed netlist from three random starts and from
 all ones, and the crossings check passed with the port's new reset
 synchronizer under the core reset's entry.
+
+Hand-off views
+--------------
+
+The slow corner's view was written from this build by
+``scripts/write_views.tcl`` and compared with the sign-off run's extraction
+by ``scripts/compare_views.py``. All 32,628 nets have equal resistance and
+1.12 times sign-off's capacitance, 295.75 pF in all, which is the slow
+corner's scale that sign-off applies itself. The same script with the factor
+set to 1.0 failed on every net. The Liberty timing models and the LEF
+abstract were not compared with anything.
