@@ -34,4 +34,5 @@ reset review, tree          clock tree    +0.114    0.000     +0.050    \-      
 reset review, global        global route  +0.003    0.000     +0.050    0          \-      1,324,575 (54%)      reset_review.rst
 reset review, routed        route         +0.530    0.000     +0.040    0          0       1,324,998 (54%)      reset_review.rst
 reset review, recorded      sign-off      +0.382    0.000     +0.035    0          0       54.2% utilization    reset_review.rst
+reset review, make signoff  sign-off      +0.382    0.000     +0.035    0          0       54.2% utilization    reset_review.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================

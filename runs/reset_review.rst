@@ -134,6 +134,24 @@ on the synthesized and the routed netlist from three random starts and from
 all ones, and the crossings check passed with the port's new reset
 synchronizer under the core reset's entry.
 
+Confirming run
+--------------
+
+``make signoff`` on a clean checkout of commit ded8ef8, with the record in
+place, rebuilt the layout in 38 minutes and ended in ``SIGNOFF PASS``::
+
+    PASS  drc          3 of 3 items passed, 2371 s
+    PASS  faults       4 of 4 items passed, 78 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pinega_hec: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its synthesized and routed netlists are identical to those of the recorded
+build, and every figure of its report equals the recorded run's but the
+simulation time. The project's own checks that follow in ``make signoff``
+passed: floorplan and scan targets, four-state reset run, latency, table
+reset simulation, table-driver check on the routed netlist and scan shift
+through the routed netlist.
+
 Hand-off views
 --------------
 

@@ -16,24 +16,23 @@ integration notes in [doc/integration.rst](doc/integration.rst) and the
 design review in [doc/design_review.rst](doc/design_review.rst). The runs of
 the flow are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** A second review of the plan changed the RTL after its first
-freeze (review rows R13 to R15): the registers ahead of the code tables now
-take the core reset at a clock edge, and the register port ends an access cut
-off by a core reset with the new output `reg_error` instead of performing it
-again. The layout was rebuilt from commit 66049c0. The whole sign-off run
-with `--record` on that build (run `s2_record`, flow of commit 0f3f22b)
-passed every check but `faults`, whose new table-driver entry could not run
-on a copy without a build; the entry was corrected and `signoff run --only
-faults` then passed. A `make signoff` from a clean checkout with the record
-in place is the run that signs the design off; its outcome is given in
-[runs/reset_review.rst](runs/reset_review.rst). Nothing stands in
-`signoff/pending`. The late kit update and its ECO are not done.
+**Sign-off.** `make signoff` on a clean checkout of commit ded8ef8 gave
+SIGNOFF PASS (31 checks passed, the record of the main figures among them),
+and the project's own checks passed on the same build: floorplan and scan
+targets, four-state reset run, latency, table reset simulation, table-driver
+check on the routed netlist and scan shift through the routed netlist.
+Nothing stands in `signoff/pending`. This build comes from the RTL of commit
+66049c0, which a second review of the plan changed after the first freeze
+(review rows R13 to R15): the registers ahead of the code tables take the
+core reset at a clock edge, and the register port ends an access cut off by a
+core reset with the new output `reg_error` instead of performing it again.
+The late kit update and its ECO are not done.
 
 ## Targets and results
 
-All figures come from the recorded sign-off run `s2_record` on the build of
-commit 66049c0 (RTL) with the flow of commit 0f3f22b (record
-[runs/reset_review.rst](runs/reset_review.rst), figures in
+All figures come from the passing `make signoff` run on commit ded8ef8,
+whose figures equal those of the recorded run on the same RTL and flow
+(record [runs/reset_review.rst](runs/reset_review.rst), figures in
 [runs/signoff.csv](runs/signoff.csv)), except the latency, which
 `make latency` measures on the RTL.
 
@@ -62,19 +61,20 @@ commit 66049c0 (RTL) with the flow of commit 0f3f22b (record
 | routing checker, DRC | no marker | 0, 0 | met |
 | LVS | clean | clean | met |
 | equivalence, crossings, structure, electrical, antennas | pass | pass | met |
-| record of the main figures | runs/signoff.csv | written by the recorded run | met |
+| record of the main figures | within 2% of runs/signoff.csv | 19 of 19 figures | met |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its code sets, the RTL
 (frozen again at 66049c0 after review rows R13 and R15), the testbench with
 all twelve runs, coverage and mutants, the constraints of both modes, and the
-flow from synthesis to GDS. Three mutants can survive and cannot change an
-output (tb/README.rst says why).
+flow from synthesis to GDS, with a `make signoff` from a clean checkout that
+passed in one go. Three mutants can survive and cannot change an output
+(tb/README.rst says why).
 
-Open: a single `make signoff` run that passes from a clean checkout; the
-hand-off views (`make views`) checked against that run; the late kit update
-and its ECO with their own sign-off configuration. The standard's own
+Open: the Liberty timing models and the LEF abstract of `make views` are
+not compared with anything (their SPEF is, by `make views-check`); the late
+kit update and its ECO with their own sign-off configuration. The standard's own
 low-entropy code set does not fit the required 512-word table, so the
 low-entropy part of the stream follows the project's own code set
 (specification, Capacity against the standard's code set).
