@@ -155,10 +155,19 @@ through the routed netlist.
 Hand-off views
 --------------
 
-The slow corner's view was written from this build by
+The slow corner's view was first written from the recorded build by
 ``scripts/write_views.tcl`` and compared with the sign-off run's extraction
 by ``scripts/compare_views.py``. All 32,628 nets have equal resistance and
-1.12 times sign-off's capacitance, 295.75 pF in all, which is the slow
-corner's scale that sign-off applies itself. The same script with the factor
-set to 1.0 failed on every net. The Liberty timing models and the LEF
-abstract were not compared with anything.
+1.12 times sign-off's capacitance, which is the slow corner's scale that
+sign-off applies itself. The same script with the factor set to 1.0 failed
+on every net.
+
+On the confirming build, ``make views views-check`` wrote every view and
+passed at each corner::
+
+    VIEWS PASS build/views/pinega_hec_slow_1p08V_125C.spef: 32628 nets, 295.75 pF, sign-off extraction times 1.12
+    VIEWS PASS build/views/pinega_hec_typ_1p20V_25C.spef: 32628 nets, 264.06 pF, sign-off extraction times 1.0
+    VIEWS PASS build/views/pinega_hec_fast_1p32V_m40C.spef: 32628 nets, 232.38 pF, sign-off extraction times 0.88
+
+The Liberty timing models and the LEF abstract were not compared with
+anything.

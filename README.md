@@ -61,6 +61,7 @@ whose figures equal those of the recorded run on the same RTL and flow
 | routing checker, DRC | no marker | 0, 0 | met |
 | LVS | clean | clean | met |
 | equivalence, crossings, structure, electrical, antennas | pass | pass | met |
+| hand-off SPEF against the sign-off extraction | equal, net by net | 3 of 3 corners, 32,628 nets (`make views-check`) | met |
 | record of the main figures | within 2% of runs/signoff.csv | 19 of 19 figures | met |
 
 ## What is closed and what is open
