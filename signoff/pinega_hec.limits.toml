@@ -71,3 +71,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_msamples_per_s"
 min = 200
+
+# outline at 52% starting utilization of the frozen design, 3:2 (1,959.7 x 1,306.5 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2600000
