@@ -12,7 +12,7 @@ export RTL_FILES
 export FLOW_DIR := $(FLOW)
 
 .PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image \
-	layout-image clock-report views views-check signoff clean-flow FORCE
+	layout-image clock-report signoff frozen-checks eco-checks clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 scan: $(FLOW)/2_scan.odb
@@ -113,45 +113,41 @@ clock-report:
 		CLOCK_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
 	done
 
-# hand-off views, one session for each corner
-VIEWS := build/views
-CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# A whole sign-off run from a clean build of the frozen design and its ECO,
+# then the project's own checks on both. The frozen design's run goes beside
+# the kit update and the ECO. Every part runs, and the target fails if any
+# of them did.
+SIGNOFF_THREADS ?= 6
 
-views: $(FLOW)/9_final.gds
-	@mkdir -p $(VIEWS)
-	cp $(FLOW)/9_final.gds $(VIEWS)/pinega_hec.gds
-	cp $(FLOW)/9_final.v $(VIEWS)/pinega_hec.v
-	$(OPENROAD) -no_init -no_splash -exit scripts/write_abstract.tcl > $(VIEWS)/abstract.log 2>&1
-	for mode in func shift; do \
-		VIEW_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit scripts/write_mode_sdc.tcl \
-			> $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
-	done
-	for corner in $(CORNERS); do \
-		VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl \
-			> $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
-
-# each corner's SPEF against the sign-off run's extraction of the same layout
-SIGNOFF_RUN ?= build/signoff/pinega_hec
-VIEW_SCALE := slow_1p08V_125C:1.12 typ_1p20V_25C:1.0 fast_1p32V_m40C:0.88
-
-views-check:
-	for entry in $(VIEW_SCALE); do \
-		corner=$${entry%%:*}; \
-		$(PYTHON) scripts/compare_views.py $(VIEWS)/pinega_hec_$$corner.spef \
-			$(SIGNOFF_RUN)/parasitics/$$corner.spef $${entry##*:} || exit 1; \
-	done
-
-# A whole sign-off run from a clean build, then the project's own checks.
-# Every part runs and the target fails if any of them did.
 signoff:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(ECO) $(ECO_KIT)
 	$(MAKE) gds
 	status=0; \
-	$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j 8 || status=1; \
-	$(MAKE) -k check-floorplan xcheck latency table-reset table-drivers scan-shift SCAN_DB=$(FLOW)/9_final.odb \
-		NETLIST=$(FLOW)/9_final.v || status=1; \
+	$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j $(SIGNOFF_THREADS) \
+		> build/signoff_pinega_hec.log 2>&1 & frozen=$$!; \
+	{ $(MAKE) kit-update eco && $(SIGNOFF) run signoff/pinega_hec_eco.toml -D flow=$(FLOW) -D eco=$(ECO) \
+		-D kit=$(ECO_KIT) -j $(SIGNOFF_THREADS); } > build/signoff_pinega_hec_eco.log 2>&1 || status=1; \
+	wait $$frozen || status=1; \
+	tail -n 4 build/signoff_pinega_hec.log build/signoff_pinega_hec_eco.log; \
+	$(MAKE) -k frozen-checks eco-checks || status=1; \
 	$(MAKE) views views-check || status=1; \
+	exit $$status
+
+# own checks of each design; every one runs
+frozen-checks:
+	status=0; \
+	$(MAKE) -k check-floorplan latency table-reset xcheck || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW)/9_final.v || status=1; \
+	$(MAKE) table-drivers NETLIST=$(FLOW)/9_final.v || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FLOW)/9_final.odb || status=1; \
+	exit $$status
+
+eco-checks:
+	status=0; \
+	$(MAKE) eco-check || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(ECO)/4_final.v || status=1; \
+	$(MAKE) table-drivers NETLIST=$(ECO)/4_final.v || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(ECO)/4_final.odb SCAN_LOG=$(FLOW)/logs/5_place.log || status=1; \
 	exit $$status
 
 ci-flow:
@@ -184,8 +180,12 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/pinega_hec.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
+# on the RTL, or on the netlist that XCHECK_NETLIST names
+XCHECK_NETLIST ?=
+
 xcheck:
-	scripts/icarus_check.sh reset_xcheck_tb tests/reset_xcheck_tb.sv $(CHECKS)
+	CHECK_NETLIST=$(XCHECK_NETLIST) scripts/icarus_check.sh reset_xcheck_tb tests/reset_xcheck_tb.sv \
+		$(CHECKS)$(if $(XCHECK_NETLIST),/$(basename $(notdir $(XCHECK_NETLIST))))
 
 latency:
 	scripts/icarus_check.sh latency_tb tests/latency_tb.sv $(CHECKS)
@@ -203,3 +203,7 @@ table-drivers:
 ci: model-test bench xcheck latency table-reset ci-flow
 
 include scripts/scan_shift.mk
+include eco/kit.mk
+include eco/eco.mk
+include eco/checks.mk
+include scripts/views.mk

@@ -341,3 +341,56 @@ Review findings R13 and R15 changed the RTL after the freeze, at commit
 66049c0: the synchronous reset of the table drivers and the register port's
 own view of the core reset, with the output ``reg_error``. The layout was
 rebuilt from that commit.
+
+Kit update
+----------
+
+A late release of the kit withdraws the delay cells (``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``) and the drive-1 buffer and
+inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``), and raises the wire
+capacitance of Metal1 to Metal5 by 10%. The design is not rebuilt for it.
+The frozen design's RTL and flow stay as they are, so that ``make`` still
+rebuilds its routed database, and the release is carried through as an ECO
+on that database, named ``pinega_hec_eco``.
+
+``eco/kit_update.py`` applies the release at build time to a copy of the
+installed kit under ``build/kit_update``. The copy holds the three corners'
+Liberty, the cell LEF, GDS, CDL and SPICE netlists without the withdrawn
+cells, the extraction rules with the coupling and fringe capacitance of every
+Metal1 to Metal5 table raised by 10%, and the per-layer RC of the estimates
+raised the same way. A capacitance is charged to the layer whose table holds
+it, so Metal5 under TopMetal1 is raised and TopMetal1 over Metal5 is not.
+The script stops when a withdrawn cell is missing from a file that it edits
+or a layer is left unscaled.
+
+The ECO is a sequence of scripts in ``eco/``, each saving a database under
+``build/eco``:
+
+=========  ==================================================================
+stage      work
+=========  ==================================================================
+measure    the frozen design on the installed and on the updated extraction
+           rules, before any change
+swap       every withdrawn cell becomes the kept cell of the same function
+           and the next drive (``sg13g2_buf_2``, ``sg13g2_inv_2``; a delay
+           cell becomes ``sg13g2_buf_2``, and hold repair rebuilds its delay
+           from kept buffers)
+repair     slew, capacitance, setup and hold at the three corners on the
+           updated Liberty and extraction, with the withdrawn cells set
+           dont_use; every unchanged cell is locked while new and resized
+           cells are legalized; nets whose pins changed or moved lose their
+           wires and are routed globally again
+route      detailed routing of those nets, antenna repair
+final      fill, and the finished layout read into a database built from the
+           updated kit's views alone; GDS from the updated cell GDS
+=========  ==================================================================
+
+The ECO's measured results, besides the sign-off command's own checks on the
+updated kit, are these, checked by ``make eco-check``:
+
+* No withdrawn cell remains in the ECO's database or netlist.
+* Macros (name, place, orientation), pins and the outline are unchanged.
+* At most 5% of the cells that the release keeps move from their frozen
+  places. Filler cells are not counted, since fill is removed for the repair
+  and placed again after routing. A kept cell that the ECO removes counts as
+  moved.

@@ -1,3 +1,4 @@
+import os
 import sys
 
 # usage: compare_views.py VIEW.spef SIGNOFF.spef FACTOR
@@ -8,6 +9,9 @@ TOLERANCE = 1e-3
 
 
 def read_spef(path):
+    if not os.path.isfile(path):
+        print(f"VIEWS FAIL {path} is missing")
+        sys.exit(1)
     names = {}
     totals = {}
     resistance = {}

@@ -1,0 +1,121 @@
+source flow/settings.tcl
+source flow/common.tcl
+source eco/settings.tcl
+source eco/common.tcl
+set_thread_count $eco_thread_count
+
+read_db $eco_dir/1_swap.odb
+set kit [eco_kit updated]
+eco_read_libraries $kit
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source [dict get $kit rc]
+set block [ord::get_db_block]
+
+# The updated Liberty has no withdrawn cell, and they are named here too so
+# that no repair can take one from a library read later.
+set_dont_use [concat $dont_use_cells $withdrawn_cells]
+
+# The swapped cells' pins no longer meet their wires, so the layout is not
+# extracted again here. The frozen layout's extraction with the updated rules
+# stands for it: the swapped cells keep their pin names, and their pin loads
+# come from the updated Liberty.
+eco_read_spef 0_frozen_updated
+eco_timing_report 1_swap
+
+set swapped_instances [dict create]
+set names [open $eco_dir/swapped_instances.txt]
+foreach line [split [string trim [read $names]] \n] {
+    dict set swapped_instances [lindex $line 0] [lindex $line 1]
+}
+close $names
+
+# Fill is taken out for the repair and placed again after routing.
+remove_fillers
+set start_master [dict create]
+foreach inst [$block getInsts] {
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_connections]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_max_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_percent
+
+# A hold buffer on an input port's net goes to the port. Placed at its load,
+# it left the port's long wire on its own gate, and that net broke the
+# antenna rule after each diode round.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_master [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
+            continue
+        }
+        set port [[lindex [$net getBTerms] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        utl::info FLW 912 "[$inst getName] placed at port [[lindex [$net getBTerms] 0] getName]"
+    }
+}
+
+# Only new and resized cells may move: every other cell is locked while the
+# new ones are legalized, and placed again after it.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
+            && ![dict exists $swapped_instances $name]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        incr changed
+    }
+}
+utl::info FLW 910 "[llength $locked] cells locked, $changed new, resized or swapped cells to legalize"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved are routed again, and so is every net of
+# a swapped cell, whose pins differ from the withdrawn cell's.
+set after [net_connections]
+set rerouted {}
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        lappend rerouted $name
+    }
+}
+dict for {name old} $swapped_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend rerouted [$net getName]
+        }
+    }
+}
+set rerouted [lsort -unique $rerouted]
+set record [open $eco_dir/rerouted_nets.txt w]
+foreach name $rerouted {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $record $name
+}
+close $record
+utl::info FLW 911 "[llength $rerouted] nets are routed again"
+global_route -end_incremental -congestion_report_file $eco_report_dir/repair_congestion.rpt
+
+write_db $eco_dir/2_repair.odb

@@ -1,0 +1,131 @@
+include = "signoff/pinega_hec.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+flow = "build/flow"
+eco = "build/eco"
+kit = "build/kit_update"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$eco/4_final.odb"
+gds = "$eco/4_final.gds"
+
+# the updated kit: Liberty without the withdrawn cells, Metal1 to Metal5
+# capacitance raised in the extraction rules
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "$kit/IHP_rcx_patterns.rules"
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "$kit/IHP_rcx_patterns.rules"
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "$kit/IHP_rcx_patterns.rules"
+
+[platform]
+lef = ["$kit/lef/sg13g2_tech.lef", "$kit/lef/sg13g2_stdcell.lef"]
+gds = ["$kit/gds/sg13g2_stdcell.gds"]
+netlist = ["$kit/cdl/sg13g2_stdcell.cdl"]
+
+[frozen]
+start = "$flow/9_final.odb"
+keep = ["logic", "pins", "pin_order", "outline"]
+reason = "the kit update is reclosed by resizing and buffering alone on the frozen layout"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the eight chains are stitched by placement after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "the two levels of the register port's four-phase handshake, each taken through a two-flop synchronizer on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_wdata"]
+reason = "request fields, held by the port while request is high and sampled by the core only after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data_hold"]
+reason = "read data, held by the core while acknowledge is high and sampled by the port only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "reg_rst_n"]
+reason = "each domain's reset is asserted at once and released through that domain's own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset.stage2"]
+reason = "the core reset also clears the port's own reset synchronizer on reg_clk, which clears the request and the acknowledge at once and releases them two reg_clk edges after the core"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[[fault]]
+name = "kit_missing_cell"
+build = "bash tests/faults/kit_missing_cell.sh"
+command = "make kit-update KIT_PLATFORM=build/kit_fault/platform KIT_UPDATE=build/kit_fault/out"
+says = "KIT FAIL sg13g2_buf_1 not found"
+
+[[fault]]
+name = "eco_withdrawn_buffer"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_withdrawn_buffer.py build/eco/4_final.odb build/eco/4_final.v"
+command = "make eco-check"
+says = "ECO FAIL withdrawn cells"
+needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+
+[[fault]]
+name = "eco_macro_shift"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_macro_shift.py build/eco/4_final.odb"
+command = "make eco-check"
+says = "ECO FAIL macros"
+needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+
+[[fault]]
+name = "eco_pin_shift"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_pin_shift.py build/eco/4_final.odb"
+command = "make eco-check"
+says = "ECO FAIL pins"
+needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+
+[[fault]]
+name = "eco_die_grow"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_die_grow.py build/eco/4_final.odb"
+command = "make eco-check"
+says = "ECO FAIL outline"
+needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+
+[[fault]]
+name = "eco_cells_shift"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_cells_shift.py build/eco/4_final.odb"
+command = "make eco-check"
+says = "ECO FAIL moved cells"
+needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
