@@ -57,6 +57,20 @@ modes = ["func"]
 from = ["u_core_reset.stage2"]
 reason = "the core reset also clears the port's own reset synchronizer on reg_clk, which clears the request and the acknowledge at once and releases them two reg_clk edges after the core"
 
+# clock insertion per corner, recorded for the chip's clock balancing
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+[[goal]]
+figure = "clock_arrival_core_clk_func_typ_1p20V_25C_ns"
+[[goal]]
+figure = "clock_arrival_core_clk_func_fast_1p32V_m40C_ns"
+[[goal]]
+figure = "clock_arrival_reg_clk_func_slow_1p08V_125C_ns"
+[[goal]]
+figure = "clock_arrival_reg_clk_func_typ_1p20V_25C_ns"
+[[goal]]
+figure = "clock_arrival_reg_clk_func_fast_1p32V_m40C_ns"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -8,7 +8,7 @@ eco = "build/eco"
 kit = "build/kit_update"
 
 [files]
-synth = "$flow/1_synth.v"
+synth = "$eco/1_synth.v"
 odb = "$eco/4_final.odb"
 gds = "$eco/4_final.gds"
 
@@ -32,8 +32,15 @@ lef = ["$kit/lef/sg13g2_tech.lef", "$kit/lef/sg13g2_stdcell.lef"]
 gds = ["$kit/gds/sg13g2_stdcell.gds"]
 netlist = ["$kit/cdl/sg13g2_stdcell.cdl"]
 
+# The frozen routed database holds 6,377 withdrawn cells, which the updated
+# Liberty can't describe, so read against it every one of them counts as a
+# logic change. The comparison starts from the ECO's swap stage instead:
+# the frozen database with each withdrawn cell replaced in place by the kept
+# cell of the same function. make eco-checks holds that stage to the frozen
+# database (same cells, places and connections, masters only by the
+# replacement table), and macros, pins and outline to the frozen database.
 [frozen]
-start = "$flow/9_final.odb"
+start = "$eco/1_swap.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
 reason = "the kit update is reclosed by resizing and buffering alone on the frozen layout"
 
@@ -84,6 +91,20 @@ modes = ["func"]
 from = ["u_core_reset.stage2"]
 reason = "the core reset also clears the port's own reset synchronizer on reg_clk, which clears the request and the acknowledge at once and releases them two reg_clk edges after the core"
 
+# clock insertion per corner, recorded for the chip's clock balancing
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+[[goal]]
+figure = "clock_arrival_core_clk_func_typ_1p20V_25C_ns"
+[[goal]]
+figure = "clock_arrival_core_clk_func_fast_1p32V_m40C_ns"
+[[goal]]
+figure = "clock_arrival_reg_clk_func_slow_1p08V_125C_ns"
+[[goal]]
+figure = "clock_arrival_reg_clk_func_typ_1p20V_25C_ns"
+[[goal]]
+figure = "clock_arrival_reg_clk_func_fast_1p32V_m40C_ns"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
@@ -100,32 +121,39 @@ name = "eco_withdrawn_buffer"
 build = "openroad -no_init -no_splash -exit -python tests/faults/eco_withdrawn_buffer.py build/eco/4_final.odb build/eco/4_final.v"
 command = "make eco-check"
 says = "ECO FAIL withdrawn cells"
-needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+needs = ["build/flow/9_final.odb", "build/eco/1_swap.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
 
 [[fault]]
 name = "eco_macro_shift"
 build = "openroad -no_init -no_splash -exit -python tests/faults/eco_macro_shift.py build/eco/4_final.odb"
 command = "make eco-check"
 says = "ECO FAIL macros"
-needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+needs = ["build/flow/9_final.odb", "build/eco/1_swap.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
 
 [[fault]]
 name = "eco_pin_shift"
 build = "openroad -no_init -no_splash -exit -python tests/faults/eco_pin_shift.py build/eco/4_final.odb"
 command = "make eco-check"
 says = "ECO FAIL pins"
-needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+needs = ["build/flow/9_final.odb", "build/eco/1_swap.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
 
 [[fault]]
 name = "eco_die_grow"
 build = "openroad -no_init -no_splash -exit -python tests/faults/eco_die_grow.py build/eco/4_final.odb"
 command = "make eco-check"
 says = "ECO FAIL outline"
-needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+needs = ["build/flow/9_final.odb", "build/eco/1_swap.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
 
 [[fault]]
 name = "eco_cells_shift"
 build = "openroad -no_init -no_splash -exit -python tests/faults/eco_cells_shift.py build/eco/4_final.odb"
 command = "make eco-check"
 says = "ECO FAIL moved cells"
-needs = ["build/flow/9_final.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+needs = ["build/flow/9_final.odb", "build/eco/1_swap.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
+
+[[fault]]
+name = "eco_swap_resize"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_swap_resize.py build/eco/1_swap.odb"
+command = "make eco-check"
+says = "SWAP FAIL"
+needs = ["build/flow/9_final.odb", "build/eco/1_swap.odb", "build/eco/4_final.odb", "build/eco/4_final.v"]
