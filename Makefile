@@ -168,7 +168,7 @@ FORCE:
 # function checks of the project's own
 CHECKS := build/checks
 
-.PHONY: ci model-test bench cases xcheck latency table-reset table-drivers
+.PHONY: ci config-check model-test bench cases xcheck latency table-reset table-drivers
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -200,7 +200,12 @@ table-drivers:
 	@grep -v '^$$' $(NETLIST).tables.log | tail -n 6
 	@tail -n 1 $(NETLIST).tables.log | grep -q '^TABLES PASS'
 
-ci: model-test bench xcheck latency table-reset ci-flow
+# both sign-off configurations read, nothing run
+config-check:
+	$(SIGNOFF) validate signoff/pinega_hec.toml
+	$(SIGNOFF) validate signoff/pinega_hec_eco.toml
+
+ci: config-check model-test bench xcheck latency table-reset ci-flow
 
 include scripts/scan_shift.mk
 include eco/kit.mk

@@ -111,10 +111,9 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 [[fault]]
-name = "kit_missing_cell"
-build = "bash tests/faults/kit_missing_cell.sh"
-command = "make kit-update KIT_PLATFORM=build/kit_fault/platform KIT_UPDATE=build/kit_fault/out"
-says = "KIT FAIL sg13g2_buf_1 not found"
+patch = "tests/faults/kit_missing_cell.patch"
+command = "make kit-update KIT_UPDATE=build/kit_fault"
+says = "KIT FAIL sg13g2_buf_0 not found"
 
 [[fault]]
 name = "eco_withdrawn_buffer"
