@@ -94,8 +94,8 @@ sign-off run of the frozen design measured 0.103% (1.24 mV) at the typical
 corner on the sustained workload, fed on every TopMetal2 strap. The drops of
 the levels add, so a chip that holds the same 3% from its pads to every cell
 has 2.897% (34.8 mV at 1.2 V) left for its own grid on each rail, and must
-feed every strap for the block's figure to hold. The ECO's drop is measured
-by its own sign-off run.
+feed every strap for the block's figure to hold. The ECO's sign-off run
+measured 0.101% (1.21 mV) the same way.
 
 Clocks
 ------
@@ -114,26 +114,56 @@ for each nanosecond of insertion delay that the two trees do not share.
 The SRAM clock pins are clocked early to meet the macros' input hold by
 skew, and are not the balancing target.
 
-======= ================================== ================
-corner  insertion delay, ns                pinega_hec
-======= ================================== ================
-slow    core_clk registers, mean (spread)  1.860 (0.411)
-slow    reg_clk registers, mean (spread)   0.519 (0.009)
-slow    SRAM clock pins, earliest-latest   0.899-1.577
-typ     core_clk registers, mean (spread)  1.213 (0.259)
-typ     reg_clk registers, mean (spread)   0.336 (0.008)
-typ     SRAM clock pins, earliest-latest   0.585-1.030
-fast    core_clk registers, mean (spread)  0.842 (0.185)
-fast    reg_clk registers, mean (spread)   0.229 (0.008)
-fast    SRAM clock pins, earliest-latest   0.406-0.724
-======= ================================== ================
+The mean register arrival below is the sign-off run's figure of each
+design, with its extraction scaled as sign-off scales it. The spread and the
+SRAM clock pins of the frozen design come from ``scripts/clock_report.tcl``
+on the routed database, with the flow's nominal extraction at every corner.
 
-The figures come from ``scripts/clock_report.tcl`` on the routed database,
-with the flow's nominal extraction at every corner. Sign-off scales the
-capacitance by 1.12 (slow) and 0.88 (fast), which moves the core_clk mean
-to 1.909 and 0.821 ns. At the slow corner the code tables are clocked
-0.35 ns and the other SRAM ports 0.78 to 1.01 ns ahead of the registers that
-launch into them, and the port registers lie within 0.17 ns of the mean.
+======= ========================================= ============ ================
+corner  insertion delay, ns                       pinega_hec   pinega_hec_eco
+======= ========================================= ============ ================
+slow    core_clk registers, mean                  1.909        1.946
+slow    reg_clk registers, mean                   0.534        0.550
+slow    core_clk registers, spread (nominal)      0.411
+slow    SRAM clock pins, earliest-latest (nom.)   0.899-1.577
+typ     core_clk registers, mean                  1.213        1.235
+typ     reg_clk registers, mean                   0.336        0.345
+typ     core_clk registers, spread (nominal)      0.259
+typ     SRAM clock pins, earliest-latest (nom.)   0.585-1.030
+fast    core_clk registers, mean                  0.821        0.833
+fast    reg_clk registers, mean                   0.223        0.228
+fast    core_clk registers, spread (nominal)      0.185
+fast    SRAM clock pins, earliest-latest (nom.)   0.406-0.724
+======= ========================================= ============ ================
+
+The ECO's extra wire capacitance lengthens the tree by 37 ps at the slow
+corner, so a chip on the updated kit balances to the ECO's column. At the
+slow corner the code tables are clocked 0.35 ns and the other SRAM ports
+0.78 to 1.01 ns ahead of the registers that launch into them, and the port
+registers lie within 0.17 ns of the mean.
+
+Timing models
+-------------
+
+Each corner's Liberty model is written in a session with only that corner
+loaded and without the ports' driving cell, and ``make views-check`` reads it
+in place of the block under the same port constraints. Port by port, the
+model's setup and hold windows must match flat timing of the routed
+netlist with its SPEF within 20 ps, plus half the slew at the clock pin,
+since the model folds the clock tree into arcs taken from an ideal edge
+there. On inputs the model may read later by a further 5% of the worst
+path's data delay and capture clock latency, because it builds each input
+check as one value without the 5% derate that sign-off applies. The earliest
+and latest clock insertion must match within 20 ps plus half the clock-pin
+slew. The model cannot state the mean arrival that the port budgets count
+from, which the table above gives.
+
+The largest differences were on input hold, where the model promised more
+slack than flat timing: 0.205 ns at the slow corner (``res1_valid``),
+0.116 ns at typical and 0.073 ns at fast for the frozen design, and 0.208,
+0.118 and 0.078 ns for the ECO, all within the derate allowance.
+A chip that times the block's inputs on the model should keep that much
+hold margin at those ports, or time them flat.
 
 Resets
 ------

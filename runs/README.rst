@@ -35,4 +35,10 @@ reset review, global        global route  +0.003    0.000     +0.050    0       
 reset review, routed        route         +0.530    0.000     +0.040    0          0       1,324,998 (54%)      reset_review.rst
 reset review, recorded      sign-off      +0.382    0.000     +0.035    0          0       54.2% utilization    reset_review.rst
 reset review, make signoff  sign-off      +0.382    0.000     +0.035    0          0       54.2% utilization    reset_review.rst
+rebuilt, die area goal      sign-off      +0.382    0.000     +0.035    0          0       54.2% utilization    eco.rst
+frozen, updated rules       timing only   +0.203    0.000     +0.039    \-         \-      1,324,998 (54%)      eco.rst
+ECO, first route            route         +0.399    0.000     +0.037    0          0       \-                   eco.rst
+ECO, port hold buffer       route         +0.387    0.000     +0.038    0          0       1,336,608 (55%)      eco.rst
+ECO, first sign-off         sign-off      \-        \-        \-        0          \-      \-                   eco.rst
+ECO, recorded               sign-off      +0.366    0.000     +0.038    0          0       1,336,608 (55%)      eco.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================

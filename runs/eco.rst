@@ -95,3 +95,61 @@ Failed attempts
   warned only (``Invalid via name: Via2_YX``). The paths are now absolute,
   and the stream stage fails on that warning. Streamed again with relative
   paths on purpose, the stage's check stopped on the warnings.
+* That first run was stopped once these failures were seen, before DRC and
+  the faults had run.
+* The recorded run (``signoff run signoff/pinega_hec_eco.toml --record``)
+  failed only on one of its own fault entries, whose clean copy had no kit
+  source for its command to read. The kit fault is now a patch that names a
+  cell the kit does not have, and the faults passed on their own (7 of 7)::
+
+      ERROR faults       5 of 6 items passed, 49 s
+              error kit_missing_cell: the command fails without the fault
+      PASS  faults       7 of 7 items passed, 65 s
+
+Sign-off on the updated kit
+---------------------------
+
+Each corner of the ECO's configuration takes its Liberty and extraction
+rules from the kit copy, and the run says so (review row R7)::
+
+    note: slow_1p08V_125C takes the project's own build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib, build/kit_update/IHP_rcx_patterns.rules as given
+    note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  frozen       4 of 4 items passed, 124 s
+    PASS  slack        39 of 39 items passed, 169 s
+    PASS  drc          3 of 3 items passed, 1349 s
+
+The kit copy keeps the installed rules' file name, since sign-off applies
+its 1.12 and 0.88 spread of the slow and fast corners only to that name.
+
+Before and after
+----------------
+
+Slack is in func at slow / typical / fast, in ns. The frozen design on the
+installed kit and the ECO are sign-off figures (the frozen design's run on
+this session's rebuild and the ECO's recorded run). The frozen design on
+the updated kit is OpenROAD's timing of ``make eco-measure``, which read
+the original layout within 15 ps of sign-off on the installed rules.
+
+==================== ========================= ========================= =========================
+figure               frozen, installed kit     frozen, updated kit       ECO, updated kit
+==================== ========================= ========================= =========================
+setup                +0.382 / +1.387 / +1.909  +0.203 / +1.332 / +1.883  +0.366 / +1.374 / +1.899
+hold                 +0.171 / +0.089 / +0.035  +0.208 / +0.108 / +0.039  +0.196 / +0.109 / +0.038
+withdrawn cells      (none withdrawn)          6,377                     0
+placed cells         32,378                    32,378                    32,384
+kept cells moved     \-                        \-                        0 of 26,007 (0.00%)
+cells swapped        \-                        \-                        6,377, of them 2,070 moved
+cells added          \-                        \-                        2 buffers, 4 antenna diodes
+nets rerouted        \-                        \-                        9,180 (sign-off), 9,667 wires destroyed
+DRC, router markers  0, 0                      \-                        0, 0
+power, workload      60.1 mW                   \-                        60.8 mW
+IR drop              0.103%                    \-                        0.101%
+==================== ========================= ========================= =========================
+
+Not checked
+-----------
+
+The frozen design on the updated kit was timed by OpenROAD only, not by
+the sign-off command, which can't read its withdrawn cells. The swap from
+the frozen database to the swap stage is held by the project's own
+``scripts/check_swap.py``, not by the sign-off command's frozen check.
