@@ -31,10 +31,10 @@ then rounded up to whole rows.
 ============================== ==================
 figure                         value
 ============================== ==================
-standard cells ``C``           528,393 um2
+standard cells ``C``           505,664 um2
 macros ``M``                   762,040 um2
-core                           1941.12 x 1281.42 um
-die                            1976.73 x 1317.82 um
+core                           1924.32 x 1270.08 um
+die                            1959.72 x 1306.48 um
 utilization at the start       51.9%
 ============================== ==================
 
