@@ -86,7 +86,8 @@ second review of the plan after the first full pass.
      - major
      - The ECO configuration takes LEF and GDS from the updated kit copy and
        gives each locked corner a second entry with lib and rcx from it.
-     - The ECO's sign-off run, whose report names the updated views.
+     - The ECO's sign-off run, whose report names the kit copy's Liberty and
+       rules at each corner (run record Kit update by ECO).
    * - R8
      - With smooth data the single-port table is read every cycle, so a
        register read-back waits forever or steals the walker's read. A

@@ -41,4 +41,6 @@ ECO, first route            route         +0.399    0.000     +0.037    0       
 ECO, port hold buffer       route         +0.387    0.000     +0.038    0          0       1,336,608 (55%)      eco.rst
 ECO, first sign-off         sign-off      \-        \-        \-        0          \-      \-                   eco.rst
 ECO, recorded               sign-off      +0.366    0.000     +0.038    0          0       1,336,608 (55%)      eco.rst
+release runs, both          sign-off      +0.366    0.000     +0.035    0          0       \-                   release.rst
+make signoff, both designs  sign-off      +0.366    0.000     +0.035    0          0       \-                   release.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================
