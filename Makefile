@@ -7,6 +7,8 @@ FLOW ?= build/flow
 STAMPS := $(FLOW)/stamps
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+# the flow reads the functional constraints only; the test modes' files start no flow stage
+FLOW_CONSTRAINTS := constraints/func.sdc constraints/clocks.tcl constraints/crossings.tcl constraints/ports.tcl
 
 export RTL_FILES
 export FLOW_DIR := $(FLOW)
@@ -44,11 +46,11 @@ $(eval $(call stamp,synth,synthesis,flow/synth.tcl flow/abc.script $(RTL_FILES),
 $(eval $(call stamp,scan,scan,flow/scan.tcl flow/common.tcl $(FLOW)/1_synth.v))
 $(eval $(call stamp,floorplan,floorplan,flow/floorplan.tcl flow/common.tcl $(FLOW)/2_scan.odb))
 $(eval $(call stamp,pdn,power grid,flow/pdn.tcl flow/common.tcl $(FLOW)/3_floorplan.odb))
-$(eval $(call stamp,place,placement,flow/place.tcl flow/common.tcl $(CONSTRAINTS) $(FLOW)/4_pdn.odb))
-$(eval $(call stamp,cts,clock tree,flow/cts.tcl flow/common.tcl $(CONSTRAINTS) $(FLOW)/5_place.odb))
-$(eval $(call stamp,grt,global route,flow/global_route.tcl flow/common.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb))
-$(eval $(call stamp,route,detailed route,flow/route.tcl flow/extract.tcl flow/common.tcl $(CONSTRAINTS) $(FLOW)/7_grt.odb))
-$(eval $(call stamp,final,finishing,flow/final.tcl flow/common.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb))
+$(eval $(call stamp,place,placement,flow/place.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/4_pdn.odb))
+$(eval $(call stamp,cts,clock tree,flow/cts.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/5_place.odb))
+$(eval $(call stamp,grt,global route,flow/global_route.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/6_cts.odb))
+$(eval $(call stamp,route,detailed route,flow/route.tcl flow/extract.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/7_grt.odb))
+$(eval $(call stamp,final,finishing,flow/final.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/8_route.odb))
 $(eval $(call stamp,gds,finishing,scripts/stream_gds.py $(FLOW)/9_final.def))
 
 define run

@@ -20,7 +20,8 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
-# clocks: core 115 MHz and register port 25 MHz in function, both 25 MHz in scan shift
+# clocks: core 115 MHz and register port 25 MHz in function, both 25 MHz in
+# scan shift and in scan capture (stuck-at test, tester clock)
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
@@ -33,7 +34,7 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -55,10 +56,10 @@ name = "reg_*"
 modes = ["func"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
-# scan shift: half the shift period each way at every port
+# scan shift and capture: half the tester period each way at every port
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 # every port, every mode

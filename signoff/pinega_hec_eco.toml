@@ -52,6 +52,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -78,6 +82,12 @@ reason = "request fields, held by the port while request is high and sampled by 
 scheme = "qualified"
 from = ["read_data_hold"]
 reason = "read data, held by the core while acknowledge is high and sampled by the port only after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "reg_rst_n"]
+reason = "in test mode the reset synchronizers and the register port's copy of the core reset pass the reset pins through; the tester changes rst_n and reg_rst_n only while both clocks are stopped, at least one tester period from any clock pulse"
 
 [[crossing]]
 scheme = "reset"
