@@ -14,7 +14,7 @@ export RTL_FILES
 export FLOW_DIR := $(FLOW)
 
 .PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image \
-	layout-image clock-report signoff frozen-checks eco-checks clean-flow FORCE
+	layout-image clock-report signoff frozen-def frozen-checks eco-checks clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 scan: $(FLOW)/2_scan.odb
@@ -135,9 +135,24 @@ signoff:
 	$(MAKE) views views-check || status=1; \
 	exit $$status
 
+# The routed DEF of release 1.0, built from commit 7d2aee0. The flow's
+# scripts and the RTL are unchanged since, so the rebuilt frozen design must
+# be the same file.
+RELEASE_1_0_DEF_SHA256 := 609f889e94e92e3e3396668611a0a236f50aebf58929ff9468e49f61c32ea66e
+
+frozen-def:
+	@test -f $(FLOW)/9_final.def || { echo "DEF FAIL $(FLOW)/9_final.def is missing"; exit 1; }
+	@sum=$$(sha256sum $(FLOW)/9_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_1_0_DEF_SHA256)" ]; then \
+		echo "DEF PASS $(FLOW)/9_final.def equals release 1.0's routed DEF"; \
+	else \
+		echo "DEF FAIL $(FLOW)/9_final.def differs from release 1.0's routed DEF (sha256 $$sum)"; exit 1; \
+	fi
+
 # own checks of each design; every one runs
 frozen-checks:
 	status=0; \
+	$(MAKE) frozen-def || status=1; \
 	$(MAKE) -k check-floorplan latency table-reset xcheck || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW)/9_final.v || status=1; \
 	$(MAKE) table-drivers NETLIST=$(FLOW)/9_final.v || status=1; \
@@ -214,3 +229,4 @@ include eco/kit.mk
 include eco/eco.mk
 include eco/checks.mk
 include scripts/views.mk
+include atpg/atpg.mk

@@ -60,7 +60,9 @@ $(ECO)/1_synth.v: $(FLOW)/1_synth.v eco/eco.mk
 	! grep -Eq '\<sg13g2_(buf_1|inv_1|dlygate4sd[123]_1)\>' $@
 
 $(ECO)/2_repair.odb: $(ECO_STAMPS)/repair.sum
-	$(call eco_run,$(OPENROAD) -no_init -exit eco/repair.tcl,2_repair)
+	$(call eco_run,env ECO_REPAIR_MODE=func $(OPENROAD) -no_init -exit eco/repair.tcl,2_repair_func)
+	$(call eco_run,env ECO_REPAIR_MODE=shift $(OPENROAD) -no_init -exit eco/repair.tcl,2_repair_shift)
+	$(call eco_run,env ECO_REPAIR_MODE=capture $(OPENROAD) -no_init -exit eco/repair.tcl,2_repair_capture)
 
 $(ECO)/3_route.odb: $(ECO_STAMPS)/route.sum
 	$(call eco_run,$(OPENROAD) -no_init -exit eco/route.tcl,3_route)

@@ -1,4 +1,19 @@
 #!/usr/bin/env python3
+# Applies the late kit release to a copy of the installed kit.
+#
+# Reads from the installed kit (--platform, --cells): the Liberty of the
+# three sign-off corners, the technology and cell LEF, the cell GDS, the CDL
+# and SPICE netlists, the OpenRCX extraction rules and setRC.tcl.
+#
+# Writes under --out: the same files with the release applied, and a
+# MANIFEST with the SHA-256 of every source and output and what changed.
+#
+# The release withdraws sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
+# sg13g2_dlygate4sd3_1, sg13g2_buf_1 and sg13g2_inv_1 from every view, and
+# raises the coupling and fringe capacitance of Metal1 to Metal5 by 10% in
+# the extraction rules and in the per-layer RC of the estimates. The script
+# stops when a withdrawn cell is missing from a file it edits or a layer is
+# left unscaled.
 import argparse
 import hashlib
 import os

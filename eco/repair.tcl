@@ -4,11 +4,18 @@ source eco/settings.tcl
 source eco/common.tcl
 set_thread_count $eco_thread_count
 
-read_db $eco_dir/1_swap.odb
+# OpenSTA here keeps one mode's constraints at a time, so each mode is
+# repaired in a session of its own, on the database of the one before:
+# setup and hold in func, then hold in shift and in capture.
+set mode $::env(ECO_REPAIR_MODE)
+set source [dict get {func 1_swap shift 2_repair_func capture 2_repair_shift} $mode]
+set target [dict get {func 2_repair_func shift 2_repair_shift capture 2_repair} $mode]
+
+read_db $eco_dir/$source.odb
 set kit [eco_kit updated]
 eco_read_libraries $kit
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/$mode.sdc
 source [dict get $kit rc]
 set block [ord::get_db_block]
 
@@ -21,14 +28,18 @@ set_dont_use [concat $dont_use_cells $withdrawn_cells]
 # stands for it: the swapped cells keep their pin names, and their pin loads
 # come from the updated Liberty.
 eco_read_spef 0_frozen_updated
-eco_timing_report 1_swap
+eco_timing_report [expr {$mode eq "func" ? "1_swap" : "${source}_$mode"}]
 
+# The swapped cells are legalized and rerouted by the function mode's
+# session. Later sessions move only the cells that they add or resize.
 set swapped_instances [dict create]
-set names [open $eco_dir/swapped_instances.txt]
-foreach line [split [string trim [read $names]] \n] {
-    dict set swapped_instances [lindex $line 0] [lindex $line 1]
+if {$mode eq "func"} {
+    set names [open $eco_dir/swapped_instances.txt]
+    foreach line [split [string trim [read $names]] \n] {
+        dict set swapped_instances [lindex $line 0] [lindex $line 1]
+    }
+    close $names
 }
-close $names
 
 # Fill is taken out for the repair and placed again after routing.
 remove_fillers
@@ -39,8 +50,10 @@ foreach inst [$block getInsts] {
 set before [net_connections]
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_max_buffer_percent
+if {$mode eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_max_buffer_percent
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_percent
 
 # A hold buffer on an input port's net goes to the port. Placed at its load,
@@ -81,7 +94,7 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-utl::info FLW 910 "[llength $locked] cells locked, $changed new, resized or swapped cells to legalize"
+utl::info FLW 910 "$mode: [llength $locked] cells locked, $changed new, resized or swapped cells to legalize"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -106,7 +119,7 @@ dict for {name old} $swapped_instances {
     }
 }
 set rerouted [lsort -unique $rerouted]
-set record [open $eco_dir/rerouted_nets.txt w]
+set record [open $eco_dir/rerouted_nets_$mode.txt w]
 foreach name $rerouted {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -115,7 +128,7 @@ foreach name $rerouted {
     puts $record $name
 }
 close $record
-utl::info FLW 911 "[llength $rerouted] nets are routed again"
-global_route -end_incremental -congestion_report_file $eco_report_dir/repair_congestion.rpt
+utl::info FLW 911 "$mode: [llength $rerouted] nets are routed again"
+global_route -end_incremental -congestion_report_file $eco_report_dir/repair_congestion_$mode.rpt
 
-write_db $eco_dir/2_repair.odb
+write_db $eco_dir/$target.odb

@@ -242,7 +242,8 @@ def check_moved(frozen, eco):
     moved = []
     removed = []
     for inst in frozen.getInsts():
-        if master_of(inst) in WITHDRAWN or master_of(inst).startswith(FILL_PREFIX):
+        # macros are held by their own check, so the share counts standard cells
+        if master_of(inst) in WITHDRAWN or master_of(inst).startswith(FILL_PREFIX) or inst.getMaster().isBlock():
             continue
         kept += 1
         other = after.get(inst.getName())
@@ -255,10 +256,10 @@ def check_moved(frozen, eco):
             distance = microns(frozen, abs(end[0] - start[0]) + abs(end[1] - start[1]))
             moved.append((distance, inst.getName(), master_of(inst), start, end))
     if kept == 0:
-        stop("no kept cell in the frozen database")
+        stop("no kept standard cell in the frozen database")
     share = 100.0 * (len(moved) + len(removed)) / kept
     check("moved cells", share <= MOVED_LIMIT,
-          f"{kept} kept, {len(moved)} moved, {len(removed)} removed, "
+          f"{kept} kept standard cells, {len(moved)} moved, {len(removed)} removed, "
           f"{share:.2f}% (limit {MOVED_LIMIT:.2f}%)")
     note(f"fill ({FILL_PREFIX}*) is left out, since it is removed and placed again after the ECO")
     for distance, name, master, start, end in sorted(moved, reverse=True)[:LARGEST_SHOWN]:

@@ -105,3 +105,10 @@ says = "TABLES FAIL"
 patch = "tests/faults/table_kind_async.patch"
 command = "make table-reset"
 says = "TABLES FAIL"
+
+[[fault]]
+name = "frozen_def_changed"
+build = "sed -i '$ a # one line more' build/flow/9_final.def"
+command = "make frozen-def"
+says = "DEF FAIL"
+needs = ["build/flow/9_final.def"]

@@ -16,19 +16,19 @@ block = database.getChip().getBlock()
 
 kept = sorted((inst for inst in block.getInsts()
                if inst.getMaster().getName() not in WITHDRAWN
-               and not inst.getMaster().getName().startswith("sg13g2_fill_")),
+               and not inst.getMaster().getName().startswith("sg13g2_fill_")
+               and not inst.getMaster().isBlock()),
               key=lambda inst: inst.getName())
-cells = [inst for inst in kept if not inst.getMaster().isBlock()]
-if not cells:
+if not kept:
     sys.exit(f"{path} holds no kept standard cell")
 
 # spread the shifted cells evenly over the sorted names
 count = math.ceil(SHARE * len(kept))
 site = block.getRows()[0].getSite().getWidth()
 for index in range(count):
-    inst = cells[index * len(cells) // count]
+    inst = kept[index * len(kept) // count]
     x, y = inst.getLocation()
     inst.setLocation(x + site, y)
-print(f"{count} of {len(kept)} kept cells moved east by {site} database units")
+print(f"{count} of {len(kept)} kept standard cells moved east by {site} database units")
 
 odb.write_db(database, path)
