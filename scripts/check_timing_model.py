@@ -1,32 +1,40 @@
-import math
+import glob
+import json
+import os
 import re
 import sys
 
 # usage: check_timing_model.py wrapper NETLIST WRAPPER.v
-#        check_timing_model.py compare FLAT.txt MODEL.txt
+#        check_timing_model.py compare FLAT.txt MODEL.txt RESULT.json
+#        check_timing_model.py summary CHECK_DIR
 #
-# The model is held to the flat netlist port by port, within what
-# write_timing_model leaves out by its build:
-# - An input check is one scalar, the data delay less the capture clock
-#   latency, taken with the derates set aside, and a check arc takes no cell
-#   derate in use. The model may read later than the netlist by DERATE times
-#   the sum of the two.
-# - The clock tree is folded into scalar arcs taken with an ideal edge at the
-#   clock pin. The driver's slew there slows the first stage of the tree,
-#   which the model misses, by up to SLEW_SHARE of that slew.
-# - Output arcs are the port driver's own load table moved by a constant, so
-#   interpolation adds nothing. The model puts a lumped load on each pin
-#   where the netlist has a short wire to a port buffer or register, which
-#   LOAD_TOLERANCE covers.
+# The model, with the chip's derates on its delay arcs, may promise less
+# slack than flat timing of the routed netlist, never more than OPTIMISM.
+# Pessimism is reported by port group, and any above NOTED is listed.
 
-DERATE = 0.05
-SLEW_SHARE = 0.5
-LOAD_TOLERANCE = 0.020
+OPTIMISM = 0.010
+INSERTION = 0.020
+NOTED = 0.300
+
+GROUPS = [
+    ("reset", r"(rst_n|reg_rst_n)$"),
+    ("residual", r"res[01]_"),
+    ("packet", r"pkt_"),
+    ("register", r"reg_"),
+    ("scan", r"(scan_in|scan_out)(\[\d+\])?$|scan_en$|test_mode$"),
+]
 
 
 def fail(message):
     print(f"MODEL FAIL {message}")
     sys.exit(1)
+
+
+def group_of(port):
+    for group, pattern in GROUPS:
+        if re.match(pattern, port):
+            return group
+    return None
 
 
 def write_wrapper(netlist_path, wrapper_path):
@@ -60,7 +68,7 @@ def write_wrapper(netlist_path, wrapper_path):
 
 
 def number(text, path, line):
-    if text == "none":
+    if text in ("none", "-"):
         return None
     try:
         return float(text)
@@ -68,21 +76,19 @@ def number(text, path, line):
         fail(f"{path}: unparsed value '{text}' in: {line}")
 
 
-def read_report(path, flat):
+def read_report(path):
     try:
         lines = [line.strip() for line in open(path) if line.strip()]
     except OSError:
         fail(f"{path} is missing")
     if not lines or lines[-1] != "end":
         fail(f"{path} is incomplete")
-    report = {"corner": None, "references": {}, "clocks": {}, "ports": {}}
+    report = {"corner": None, "mode": None, "clocks": {}, "ports": {}}
     for line in lines[:-1]:
         fields = line.split()
         kind = fields[0]
-        if kind == "corner" and len(fields) == 3:
-            report["corner"] = fields[1]
-        elif kind == "reference" and len(fields) == 5:
-            report["references"][fields[1]] = (fields[2], number(fields[3], path, line), number(fields[4], path, line))
+        if kind == "corner" and len(fields) == 4:
+            report["corner"], report["mode"] = fields[1], fields[2]
         elif kind == "insertion" and len(fields) == 8:
             report["clocks"][fields[1]] = {
                 "pin": number(fields[2], path, line),
@@ -93,27 +99,14 @@ def read_report(path, flat):
             }
         elif kind == "port" and len(fields) == 4 and fields[3] == "constant":
             report["ports"][fields[1]] = {"direction": fields[2], "constant": True}
-        elif kind == "port" and len(fields) > 4 and fields[2] in ("input", "output"):
-            name, direction = fields[1], fields[2]
-            entry = {"direction": direction, "constant": False}
-            width = 3 + (0 if not flat else 4 if direction == "input" else 1)
-            rest = fields[3:]
-            if len(rest) != 2 * width:
-                fail(f"{path}: unparsed line: {line}")
-            for index, check in enumerate(("setup", "hold")):
-                part = rest[index * width:(index + 1) * width]
-                if part[0] != check:
-                    fail(f"{path}: unparsed line: {line}")
-                entry[check] = {"slack": number(part[1], path, line), "window": number(part[2], path, line)}
-                if flat and direction == "input":
-                    delay, clock, latency, clocked = part[3:]
-                    entry[check]["delay"] = None if delay == "-" else number(delay, path, line)
-                    entry[check]["clock"] = clock
-                    entry[check]["latency"] = None if latency == "-" else number(latency, path, line)
-                    entry[check]["clocked"] = clocked == "1"
-                elif flat:
-                    entry[check]["clock"] = part[3]
-            report["ports"][name] = entry
+        elif kind == "port" and len(fields) == 9 and fields[2] in ("input", "output") \
+                and fields[3] == "setup" and fields[6] == "hold":
+            report["ports"][fields[1]] = {
+                "direction": fields[2],
+                "constant": False,
+                "setup": {"slack": number(fields[4], path, line), "window": number(fields[5], path, line)},
+                "hold": {"slack": number(fields[7], path, line), "window": number(fields[8], path, line)},
+            }
         else:
             fail(f"{path}: unparsed line: {line}")
     if report["corner"] is None or not report["ports"] or not report["clocks"]:
@@ -121,12 +114,13 @@ def read_report(path, flat):
     return report
 
 
-def compare(flat_path, model_path):
-    flat = read_report(flat_path, True)
-    model = read_report(model_path, False)
-    corner = flat["corner"]
-    if model["corner"] != corner:
-        fail(f"{model_path} is for {model['corner']}, {flat_path} for {corner}")
+def compare(flat_path, model_path, result_path):
+    flat = read_report(flat_path)
+    model = read_report(model_path)
+    corner, mode = flat["corner"], flat["mode"]
+    if (model["corner"], model["mode"]) != (corner, mode):
+        fail(f"{model_path} is for {model['mode']} {model['corner']}, {flat_path} for {mode} {corner}")
+    case = f"{mode} {corner}"
     problems = []
 
     missing = sorted(set(flat["ports"]) ^ set(model["ports"]))
@@ -134,16 +128,18 @@ def compare(flat_path, model_path):
         problems.append(f"ports in one report only: {' '.join(missing)}")
     missing = sorted(set(flat["clocks"]) ^ set(model["clocks"]))
     if missing:
-        fail(f"clocks in one report only: {' '.join(missing)}")
+        fail(f"{case}: clocks in one report only: {' '.join(missing)}")
 
-    def slew_allowance(clock):
-        return SLEW_SHARE * model["clocks"][clock]["slew"] if clock in model["clocks"] else None
-
-    # A positive difference is slack that the model promises and the netlist
-    # does not have.
-    worst = {"setup": (0.0, "-"), "hold": (0.0, "-"), "insertion": (0.0, "-")}
+    # optimism is slack that the model promises and the netlist does not have
+    worst = (None, "-")
+    pessimism = {group: (None, "-") for group, _ in GROUPS}
+    noted = []
     compared = 0
     for name in sorted(set(flat["ports"]) & set(model["ports"])):
+        group = group_of(name)
+        if group is None:
+            problems.append(f"{name}: in no port group")
+            continue
         flat_port, model_port = flat["ports"][name], model["ports"][name]
         if flat_port["constant"] or model_port["constant"]:
             if flat_port["constant"] != model_port["constant"]:
@@ -151,73 +147,119 @@ def compare(flat_path, model_path):
             continue
         output = flat_port["direction"] == "output"
         for check in ("setup", "hold"):
-            flat_check, model_check = flat_port[check], model_port[check]
-            if flat_check["window"] is None and model_check["window"] is None:
+            flat_window, model_window = flat_port[check]["window"], model_port[check]["window"]
+            if flat_window is None and model_window is None:
                 continue
-            if flat_check["window"] is None or model_check["window"] is None:
+            if flat_window is None or model_window is None:
                 problems.append(f"{name} {check}: constrained in the "
-                                f"{'netlist' if model_check['window'] is None else 'model'} only")
+                                f"{'netlist' if model_window is None else 'model'} only")
                 continue
-            allowance = slew_allowance(flat_check["clock"])
-            if allowance is None:
-                problems.append(f"{name} {check}: clock {flat_check['clock']} is not in the model")
-                continue
-            later = model_check["window"] - flat_check["window"]
-            difference = -later if output == (check == "setup") else later
-            low = -LOAD_TOLERANCE - allowance
-            high = LOAD_TOLERANCE + allowance
-            if not output:
-                if flat_check["delay"] is None or flat_check["latency"] is None:
-                    problems.append(f"{name} {check}: no path in the netlist")
-                    continue
-                high += DERATE * (flat_check["delay"] + flat_check["latency"])
-                if not flat_check["clocked"]:
-                    # A bound that ignores clock latency still meets the
-                    # capture latency inside the model's check, counted from
-                    # the model's clock pin.
-                    difference -= flat_check["latency"] - model["clocks"][flat_check["clock"]]["pin"]
+            later = model_window - flat_window
+            optimism = -later if output == (check == "setup") else later
             compared += 1
-            if abs(difference) > abs(worst[check][0]):
-                worst[check] = (difference, name)
-            if not low <= difference <= high:
-                problems.append(f"{name} {check}: slack {model_check['slack']} ns with the model, "
-                                f"{flat_check['slack']} ns in the netlist, difference {difference:+.3f} ns "
-                                f"outside {low:+.3f} to {high:+.3f}")
+            if worst[0] is None or optimism > worst[0]:
+                worst = (optimism, f"{name} {check}")
+            if pessimism[group][0] is None or -optimism > pessimism[group][0]:
+                pessimism[group] = (-optimism, f"{name} {check}")
+            if optimism > OPTIMISM:
+                problems.append(f"{name} {check}: slack {model_port[check]['slack']} ns with the model, "
+                                f"{flat_port[check]['slack']} ns in the netlist, {optimism:.3f} ns optimistic")
+            if -optimism > NOTED:
+                noted.append((name, check, -optimism))
 
+    insertion = {}
     for clock in sorted(flat["clocks"]):
         flat_clock, model_clock = flat["clocks"][clock], model["clocks"][clock]
-        allowance = LOAD_TOLERANCE + slew_allowance(clock)
+        insertion[clock] = {}
         for bound in ("min", "max"):
             difference = model_clock[bound] - flat_clock[bound]
-            if abs(difference) > abs(worst["insertion"][0]):
-                worst["insertion"] = (difference, f"{clock} {bound}")
-            if abs(difference) > allowance:
+            insertion[clock][bound] = round(difference, 4)
+            if abs(difference) > INSERTION:
                 problems.append(f"{clock} {bound} insertion: {model_clock[bound]:.3f} ns with the model, "
-                                f"{flat_clock[bound]:.3f} ns in the netlist, allowed {allowance:.3f} ns")
-        print(f"MODEL NOTE {corner} {clock}: registers {flat_clock['min']:.3f} to {flat_clock['max']:.3f} ns, "
-              f"mean {flat_clock['mean']:.3f} ns; model {model_clock['min']:.3f} to {model_clock['max']:.3f} ns "
-              f"and no mean")
-        reference, model_reference = flat["references"].get(clock), model["references"].get(clock)
-        if reference and model_reference:
-            print(f"MODEL NOTE {corner} {clock}: port delays count from {reference[0]} at "
-                  f"{reference[1]:.3f}/{reference[2]:.3f} ns in the netlist, from {model_reference[0]} at "
-                  f"{model_reference[1]:.3f}/{model_reference[2]:.3f} ns with the model")
+                                f"{flat_clock[bound]:.3f} ns in the netlist")
+        print(f"MODEL NOTE {case} {clock}: registers {flat_clock['min']:.3f} to {flat_clock['max']:.3f} ns, "
+              f"mean {flat_clock['mean']:.3f} ns; model {model_clock['min']:.3f} to {model_clock['max']:.3f} ns; "
+              f"transition at the pin {model_clock['slew']:.3f} ns with the model, {flat_clock['slew']:.3f} ns flat")
 
+    for group, (value, where) in pessimism.items():
+        if value is not None:
+            print(f"MODEL NOTE {case} {group}: worst pessimism {round(value, 3) + 0.0:.3f} ns ({where})")
+    for name, check, value in noted:
+        print(f"MODEL NOTE {case} pessimism above {NOTED} ns: {name} {check} {value:.3f} ns")
     for problem in problems[:20]:
         print(f"  {problem}")
-    summary = (f"{corner}: {len(flat['ports'])} ports, {compared} checks, worst difference "
-               f"setup {worst['setup'][0]:+.3f} ns ({worst['setup'][1]}), "
-               f"hold {worst['hold'][0]:+.3f} ns ({worst['hold'][1]}), "
-               f"insertion {worst['insertion'][0]:+.3f} ns ({worst['insertion'][1]})")
+    if worst[0] is None:
+        problems.append("no check compared")
+        worst = (0.0, "-")
+
+    result = {
+        "mode": mode, "corner": corner, "ports": len(flat["ports"]), "checks": compared,
+        "optimism": [round(worst[0], 4), worst[1]],
+        "pessimism": {group: [round(value, 4), where] for group, (value, where) in pessimism.items()
+                      if value is not None},
+        "insertion": insertion,
+        "noted": [[name, check, round(value, 4)] for name, check, value in noted],
+        "problems": len(problems),
+    }
+    with open(result_path, "w") as output:
+        json.dump(result, output, indent=1)
+
+    differences = ", ".join(f"{clock} {values['min']:+.3f}/{values['max']:+.3f}"
+                            for clock, values in insertion.items())
+    summary = (f"{case}: {len(flat['ports'])} ports, {compared} checks, worst optimism "
+               f"{worst[0]:+.3f} ns ({worst[1]}), insertion {differences} ns")
     if problems:
         print(f"MODEL FAIL {summary}, {len(problems)} problems")
         sys.exit(1)
     print(f"MODEL PASS {summary}")
 
 
+def summary(check_dir):
+    paths = sorted(glob.glob(os.path.join(check_dir, "model_*.json")))
+    if not paths:
+        fail(f"{check_dir}: no model results")
+    groups = [group for group, _ in GROUPS]
+    header = ["mode", "corner", "optimism"] + groups + ["core_clk", "reg_clk"]
+    rows = []
+    for path in paths:
+        result = json.load(open(path))
+        row = [result["mode"], result["corner"], f"{result['optimism'][0]:+.3f}"]
+        for group in groups:
+            value = result["pessimism"].get(group)
+            row.append(f"{round(value[0], 3) + 0.0:.3f}" if value else "-")
+        for clock in ("core_clk", "reg_clk"):
+            values = result["insertion"].get(clock)
+            row.append(f"{values['min']:+.3f}/{values['max']:+.3f}" if values else "-")
+        if result["problems"]:
+            row[2] += " FAIL"
+        rows.append(row)
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    print("Timing models against flat timing, ns: worst optimism, worst pessimism by port group,")
+    print("clock insertion of the model less the netlist's, earliest/latest.")
+    print()
+    print(rule)
+    print("  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)))
+    print(rule)
+    for row in rows:
+        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    print(rule)
+    noted = []
+    for path in paths:
+        result = json.load(open(path))
+        noted += [(result["mode"], result["corner"], *entry) for entry in result["noted"]]
+    for mode, corner, name, check, value in noted:
+        print(f"pessimism above {NOTED} ns: {mode} {corner} {name} {check} {value:.3f}")
+    if not noted:
+        print(f"pessimism above {NOTED} ns: none")
+
+
 if len(sys.argv) == 4 and sys.argv[1] == "wrapper":
     write_wrapper(sys.argv[2], sys.argv[3])
-elif len(sys.argv) == 4 and sys.argv[1] == "compare":
-    compare(sys.argv[2], sys.argv[3])
+elif len(sys.argv) == 5 and sys.argv[1] == "compare":
+    compare(sys.argv[2], sys.argv[3], sys.argv[4])
+elif len(sys.argv) == 3 and sys.argv[1] == "summary":
+    summary(sys.argv[2])
 else:
-    sys.exit("usage: check_timing_model.py wrapper NETLIST WRAPPER.v | compare FLAT.txt MODEL.txt")
+    sys.exit("usage: check_timing_model.py wrapper NETLIST WRAPPER.v | compare FLAT.txt MODEL.txt RESULT.json"
+             " | summary CHECK_DIR")

@@ -1,5 +1,6 @@
 set side $::env(CHECK_SIDE)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set name $::env(VIEW_NAME)
 set top $::env(VIEW_TOP)
 set views $::env(VIEW_DIR)
@@ -35,16 +36,20 @@ if {$side eq "flat"} {
     checked {link_design $top}
     checked {read_spef $views/${name}_$corner.spef}
 } elseif {$side eq "model"} {
-    checked {read_liberty $views/${name}_$corner.lib}
+    checked {read_liberty $views/${name}_${mode}_$corner.lib}
     checked {read_verilog $::env(CHECK_WRAPPER)}
     checked {link_design ${top}_wrapper}
 } else {
     error "CHECK_SIDE is flat or model, not $side"
 }
 
-# constraints as sign-off reads them
+# The mode's constraints as sign-off reads them. Their derates act on the
+# model's delay arcs as the chip's own would, and on none of its checks.
 set ::clock_tree_built 1
-checked {read_sdc constraints/func.sdc}
+checked {read_sdc constraints/$mode.sdc}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 proc midway {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
@@ -55,7 +60,7 @@ proc finite {value} {
 }
 
 set output [open $::env(CHECK_REPORT) w]
-puts $output "corner $corner $side"
+puts $output "corner $corner $mode $side"
 
 # The flat netlist gives the arrival at every register clock pin,
 # macros included. The model gives only the earliest and latest of them, as
@@ -73,10 +78,6 @@ foreach clock [all_clocks] {
     }
     set pin_arrival [midway $clock_pin]
     set pin_slew [get_property $clock_pin slew_max_rise]
-
-    set reference [lindex [at_mean_arrival $clock_name] 3]
-    puts $output [format "reference %s %s %.4f %.4f" $clock_name [get_full_name $reference] \
-        [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
 
     if {$side eq "flat"} {
         set arrivals {}
@@ -117,7 +118,7 @@ foreach clock [all_clocks] {
 # The window of a port is where the clock at the block's clock pins puts it,
 # whatever the reference of its port delay: the latest and earliest arrival
 # of an output, and the latest and earliest arrival that an input takes.
-proc output_window {port check flat} {
+proc output_window {port check} {
     set pin [sta::get_port_pin $port]
     set side [dict get {setup max hold min} $check]
     set slack INF
@@ -130,55 +131,39 @@ proc output_window {port check flat} {
         }
     }
     if {![llength $arrivals]} {
-        return [expr {$flat ? {none none -} : {none none}}]
+        return {none none}
     }
-    set result [list [format %.4f $slack] [format %.4f [tcl::mathfunc::$side {*}$arrivals]]]
-    if {$flat} {
-        set clock [get_property [lindex [find_timing_paths -to $port -path_delay $side] 0] startpoint_clock]
-        lappend result [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
-    }
-    return $result
+    return [list [format %.4f $slack] [format %.4f [tcl::mathfunc::$side {*}$arrivals]]]
 }
 
-# An input is read from its worst path into each path group. Ends without a
+# An input is read from the worst path to each of its ends. Ends without a
 # capture clock, such as antenna diodes that a bound from a port reaches,
-# have nothing to match in the model and are left out. With the flat
-# netlist the worst path's data delay and its capture clock's arrival from
-# the block's clock pin are given too, which the model folds into one check
-# without the derates.
-proc input_window {port check flat} {
+# have nothing to match in the model and are left out.
+proc input_window {port check} {
     set setup [expr {$check eq "setup"}]
-    set worst {}
+    set slack {}
     set window {}
-    foreach path_end [find_timing_paths -from $port -path_delay [expr {$setup ? "max" : "min"}]] {
+    foreach path_end [find_timing_paths -from $port -path_delay [expr {$setup ? "max" : "min"}] \
+                          -group_path_count 1000 -endpoint_path_count 1] {
         # A path is read out before any other query, which may free it.
         set clock [get_property $path_end endpoint_clock]
         if {$clock eq "NULL"} {
             continue
         }
-        set slack [get_property $path_end slack]
-        set points [get_property $path_end points]
-        set start [get_property [lindex $points 0] arrival]
-        set delay [expr {[get_property [lindex $points end] arrival] - $start}]
-        set end_window [expr {$setup ? $start + $slack : $start - $slack}]
+        set end_slack [get_property $path_end slack]
+        set start [get_property [lindex [get_property $path_end points] 0] arrival]
+        set end_window [expr {$setup ? $start + $end_slack : $start - $end_slack}]
         if {![llength $window] || ($setup ? $end_window < $window : $end_window > $window)} {
             set window $end_window
         }
-        if {![llength $worst] || $slack < [lindex $worst 0]} {
-            set worst [list $slack $delay $clock [get_property $path_end endpoint_clock_pin] \
-                [expr {[get_property $path_end startpoint_clock] ne "NULL"}]]
+        if {![llength $slack] || $end_slack < $slack} {
+            set slack $end_slack
         }
     }
-    if {![llength $worst]} {
-        return [expr {$flat ? {none none - - - -} : {none none}}]
+    if {![llength $window]} {
+        return {none none}
     }
-    lassign $worst slack delay clock clock_pin clocked
-    set result [list [format %.4f $slack] [format %.4f $window]]
-    if {$flat} {
-        set latency [expr {[midway $clock_pin] - [midway [lindex [get_property $clock sources] 0]]}]
-        lappend result [format %.4f $delay] [get_name $clock] [format %.4f $latency] $clocked
-    }
-    return $result
+    return [list [format %.4f $slack] [format %.4f $window]]
 }
 
 # ports
@@ -195,9 +180,9 @@ foreach port [get_ports *] {
     set line [list port $port_name $direction]
     foreach check {setup hold} {
         if {$direction eq "input"} {
-            lappend line $check {*}[input_window $port $check [expr {$side eq "flat"}]]
+            lappend line $check {*}[input_window $port $check]
         } else {
-            lappend line $check {*}[output_window $port $check [expr {$side eq "flat"}]]
+            lappend line $check {*}[output_window $port $check]
         }
     }
     puts $output [join $line]

@@ -1,14 +1,14 @@
 source flow/settings.tcl
 source flow/common.tcl
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 4}]
 
 set name $::env(VIEW_NAME)
 set views $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 
-# All three corners are loaded, so each port delay takes the register that
+# Every corner is loaded, so each port delay takes the register that
 # lies nearest the mean clock arrival at every corner as its reference pin.
-set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set corners $::env(VIEW_CORNERS)
 set sram_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
 read_db $::env(VIEW_DB)
 define_corners {*}$corners
