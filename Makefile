@@ -185,7 +185,7 @@ FORCE:
 # function checks of the project's own
 CHECKS := build/checks
 
-.PHONY: ci config-check model-test bench cases xcheck latency table-reset table-drivers
+.PHONY: ci config-check model-test model-check-test bench cases xcheck latency table-reset table-drivers
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -222,7 +222,20 @@ config-check:
 	$(SIGNOFF) validate signoff/pinega_hec.toml
 	$(SIGNOFF) validate signoff/pinega_hec_eco.toml
 
-ci: config-check model-test bench xcheck latency table-reset ci-flow
+# The one-sided model comparison on recorded reports of the frozen design:
+# release 1.1's func slow model passes and release 1.0's must fail.
+model-check-test:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_timing_model.py compare tests/views/flat_func_slow.txt tests/views/model_func_slow.txt \
+		$(CHECKS)/model_pass.json | tail -n 1
+	@if $(PYTHON) scripts/check_timing_model.py compare tests/views/flat_func_slow.txt tests/views/release10_func_slow.txt \
+		$(CHECKS)/model_fail.json > $(CHECKS)/model_fail.log 2>&1; then \
+		echo "MODEL TEST FAIL release 1.0's model passed the one-sided check"; exit 1; \
+	fi
+	@grep '^MODEL FAIL' $(CHECKS)/model_fail.log || { echo "MODEL TEST FAIL no verdict on release 1.0's model"; exit 1; }
+	@echo "MODEL TEST PASS release 1.1's model passes and release 1.0's fails"
+
+ci: config-check model-test bench xcheck latency table-reset atpg-selftest model-check-test ci-flow
 
 include scripts/scan_shift.mk
 include eco/kit.mk

@@ -6,30 +6,30 @@ pinega_hec,bench_workload_start_ns,414013
 pinega_hec,cell_area_um2,562958
 pinega_hec,core_area_um2,2.44404e+06
 pinega_hec,die_area_um2,2.56033e+06
-pinega_hec,excepted_endpoints,1731
-pinega_hec,exceptions,12
+pinega_hec,excepted_endpoints,3265
+pinega_hec,exceptions,14
 pinega_hec,hold_slack_ns,0.035389
 pinega_hec,max_delays_ns,8.695
 pinega_hec,period_ns,8.695
 pinega_hec,power_mw,60.13
 pinega_hec,setup_slack_ns,0.382409
 pinega_hec,synth_cells,28369
-pinega_hec,timed_endpoints,19401
+pinega_hec,timed_endpoints,29098
 pinega_hec,wire_length_um,1.81866e+06
 pinega_hec_eco,bench_msamples_per_s,228.37
 pinega_hec_eco,bench_one_segment_msamples_per_s,57.56
 pinega_hec_eco,bench_workload_end_ns,488893
 pinega_hec_eco,bench_workload_start_ns,414013
-pinega_hec_eco,cell_area_um2,574568
+pinega_hec_eco,cell_area_um2,574611
 pinega_hec_eco,core_area_um2,2.44404e+06
 pinega_hec_eco,die_area_um2,2.56033e+06
-pinega_hec_eco,excepted_endpoints,1733
-pinega_hec_eco,exceptions,12
-pinega_hec_eco,hold_slack_ns,0.037529
+pinega_hec_eco,excepted_endpoints,3268
+pinega_hec_eco,exceptions,14
+pinega_hec_eco,hold_slack_ns,0.05037
 pinega_hec_eco,max_delays_ns,8.695
 pinega_hec_eco,period_ns,8.695
-pinega_hec_eco,power_mw,60.8393
-pinega_hec_eco,setup_slack_ns,0.366475
+pinega_hec_eco,power_mw,60.8444
+pinega_hec_eco,setup_slack_ns,0.368912
 pinega_hec_eco,synth_cells,28369
-pinega_hec_eco,timed_endpoints,19403
-pinega_hec_eco,wire_length_um,1.82301e+06
+pinega_hec_eco,timed_endpoints,29101
+pinega_hec_eco,wire_length_um,1.82306e+06

@@ -78,7 +78,7 @@ def number(text, path, line):
 
 def read_report(path):
     try:
-        lines = [line.strip() for line in open(path) if line.strip()]
+        lines = [line.strip() for line in open(path) if line.strip() and not line.startswith("#")]
     except OSError:
         fail(f"{path} is missing")
     if not lines or lines[-1] != "end":
