@@ -6,7 +6,8 @@ reviewers who had no part in it, hunting ordinary operation, limits and mode
 changes, and the budgets. Each row gives the failing case they showed, the fix
 now in the specification and the test or run that covers it. R12 records a
 later change to the pipeline, reviewed the same way. R13 to R15 come from a
-second review of the plan after the first full pass.
+second review of the plan after the first full pass, and R16 to R20 from the
+review of release 1.0's hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,69 @@ second review of the plan after the first full pass.
      - Bench run ``core_reset``: a refused table write cut off after the core
        performed it must leave the word unchanged (failed on the frozen RTL),
        and every phase of the new outcome table.
+   * - R16
+     - In test mode the register port's copy of the core reset passes
+       ``rst_n`` straight through, so ``rst_n`` clears ``reg_clk`` flops too.
+       A capture that releases ``rst_n`` and then pulses ``reg_clk`` alone has
+       its removal untimed, and the reset crossing entries, which name func
+       only, fail in capture as a reset bypass.
+     - major
+     - The resets stay asynchronous in capture. They change only while both
+       clocks are stopped, at least one tester period from any pulse, and
+       keep func's bound and false hold. A crossing entry of their own covers
+       shift and capture with that protocol as its reason, and the chain
+       description lists the flops that each reset clears in test mode.
+     - The capture-mode sign-off runs of both designs, crossings passing;
+       the scan shift bench's reset check against the chain description;
+       reset patterns in the gate simulation of the stuck-at patterns.
+   * - R17
+     - The scan flops' pins, the ``scan_en`` tree, the clock gates' test
+       enables and the clock buffers make about 21,000 faults that no
+       capture frame can see, because ``scan_en`` is 0 there. Left
+       undetected they cap test coverage near 85%, and proven "redundant" on
+       the capture frame alone they inflate it.
+     - major
+     - The chain flush is the first pattern. It is fault-simulated through
+       load and unload in shift mode, and its detections are a class of
+       their own. A fault is proven untestable only over the whole load,
+       capture and unload sequence, and a shift-path fault that the flush
+       misses is never proven untestable by the capture frame.
+     - ``make atpg``: the coverage report by class for both designs (run
+       record Stuck-at patterns); ``make atpg-selftest`` on a small netlist
+       with hand-derived classes.
+   * - R18
+     - With the block's derates built into every arc, the chip derates the
+       model's delay arcs again, and the clock pins, written with an ideal
+       edge, read core_clk's earliest insertion 0.075 ns short at the slow
+       corner.
+     - major
+     - Delay arcs and clock insertion are nominal. The block's derates are
+       built into the input setup and hold checks only, and each model is
+       written with a stated driver and clock transition, given in the
+       Integration page as conditions.
+     - ``make views-check``, one-sided, with the chip's derates applied to the
+       model at every port, mode and corner; release 1.0's model fails it
+       (``make model-check-test`` in CI, and a sign-off fault).
+   * - R19
+     - The models were written under func alone. A chip that times capture
+       on them checks the reset's recovery against the synchronizer path,
+       not the reset tree that the bypass drives, and sees no arc from
+       ``test_mode`` or ``scan_en``.
+     - major
+     - One model for each mode and corner, each written and checked in a
+       session of its own under that mode's SDC.
+     - ``make views-check`` in all three modes at all three corners, for both
+       designs, and the views' SDC of each mode against the sign-off run.
+   * - R20
+     - Capture hold repair added to the flow's own stages would move
+       neighbours in legalization, so the rebuilt frozen database would no
+       longer be the one that release 1.0 signed off, and the kit update's
+       moved-cell count would be measured against a new layout.
+     - major
+     - The flow's scripts stay as they are, and capture is timed on the
+       frozen database as built, where it meets setup and hold at every
+       corner. The kit-update ECO repairs hold in all three modes in its own
+       repair stage, with withdrawn cells kept out and kept cells locked.
+     - ``make frozen-def``: the rebuilt routed DEF equals release 1.0's
+       (SHA-256); ``make eco-check``: no withdrawn cell, macros, pins and
+       outline unchanged, no kept standard cell moved.

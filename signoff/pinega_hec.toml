@@ -112,3 +112,22 @@ build = "sed -i '$ a # one line more' build/flow/9_final.def"
 command = "make frozen-def"
 says = "DEF FAIL"
 needs = ["build/flow/9_final.def"]
+
+# Release 1.0's way of writing the timing model must fail the one-sided
+# model check, and the views' SDC without the input budget of res0_valid,
+# which sets the worst setup slack, must fail the SDC check. The views are
+# written after the sign-off runs, so these faults run in release runs only.
+[[fault]]
+patch = "tests/faults/views_release10_model.patch"
+command = "make views-model-pinega_hec-func-slow_1p08V_125C views-compare-pinega_hec-func-slow_1p08V_125C"
+says = "MODEL FAIL func slow_1p08V_125C"
+needs = ["build/flow/9_final.odb", "build/views/pinega_hec/pinega_hec.v", "build/views/pinega_hec/pinega_hec_slow_1p08V_125C.spef"]
+release = true
+
+[[fault]]
+name = "views_drop_budget"
+build = "python3 tests/faults/views_drop_budget.py build/views/pinega_hec/pinega_hec_func.sdc"
+command = "make views-sdc-pinega_hec-func-slow_1p08V_125C"
+says = "SDC FAIL func slow_1p08V_125C"
+needs = ["build/views/pinega_hec/pinega_hec.v", "build/views/pinega_hec/pinega_hec_func.sdc", "build/signoff/pinega_hec/report.json", "build/signoff/pinega_hec/parasitics/slow_1p08V_125C.spef", "build/signoff/pinega_hec/timing/func/slow_1p08V_125C/sta.tsv"]
+release = true
