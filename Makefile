@@ -14,7 +14,7 @@ export RTL_FILES
 export FLOW_DIR := $(FLOW)
 
 .PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image \
-	layout-image clock-report signoff frozen-def frozen-checks eco-checks clean-flow FORCE
+	layout-image clock-report signoff test-patterns frozen-def frozen-checks eco-checks clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 scan: $(FLOW)/2_scan.odb
@@ -133,6 +133,21 @@ signoff:
 	tail -n 4 build/signoff_pinega_hec.log build/signoff_pinega_hec_eco.log; \
 	$(MAKE) -k frozen-checks eco-checks || status=1; \
 	$(MAKE) views views-check || status=1; \
+	$(MAKE) test-patterns || status=1; \
+	exit $$status
+
+# Stuck-at patterns of both designs, a share of them simulated on each
+# routed netlist, and faults planted in copies of it. Every part runs; the
+# coverage target is judged by atpg-%, and the patterns are simulated even
+# when it is missed.
+SIGNOFF_PATTERNS ?= 128
+
+test-patterns:
+	status=0; \
+	$(MAKE) -j 2 -k atpg-pinega_hec atpg-pinega_hec_eco || status=1; \
+	$(MAKE) -j 2 -k pattern-sim-pinega_hec pattern-sim-pinega_hec_eco PATTERN_COUNT=$(SIGNOFF_PATTERNS) \
+		PATTERN_JOBS=7 || status=1; \
+	$(MAKE) -j 2 -k planted-pinega_hec planted-pinega_hec_eco PLANTED_JOBS=4 || status=1; \
 	exit $$status
 
 # The routed DEF of release 1.0, built from commit 7d2aee0. The flow's
@@ -164,7 +179,7 @@ eco-checks:
 	$(MAKE) eco-check || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO)/4_final.v || status=1; \
 	$(MAKE) table-drivers NETLIST=$(ECO)/4_final.v || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(ECO)/4_final.odb SCAN_LOG=$(FLOW)/logs/5_place.log || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(ECO)/4_final.odb SCAN_LIBERTY=$(ECO_KIT)/lib SCAN_DESIGN=pinega_hec_eco || status=1; \
 	exit $$status
 
 ci-flow:

@@ -1,8 +1,44 @@
-# scan shift through every chain
+# scan shift through every chain, read from the chain description of SCAN_DB
+# (written into the run folder), or from SCAN_CHAINS if that is given
 SCAN_DB ?= $(FLOW)/5_place.odb
-SCAN_LOG ?= $(FLOW)/logs/5_place.log
+SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SCAN_DESIGN ?= pinega_hec
+SCAN_CHAINS ?=
 
-.PHONY: scan-shift
+.PHONY: scan-shift chains-pinega_hec chains-pinega_hec_eco
 
 scan-shift: $(SCAN_DB)
-	OPENROAD=$(OPENROAD) scripts/scan_shift.sh $(SCAN_DB) $(SCAN_LOG) build/scan_shift/$(basename $(notdir $(SCAN_DB)))
+	OPENROAD=$(OPENROAD) SCAN_DESIGN=$(SCAN_DESIGN) scripts/scan_shift.sh $(SCAN_DB) $(SCAN_LIBERTY) \
+		build/scan_shift/$(basename $(notdir $(SCAN_DB))) $(SCAN_CHAINS)
+
+# Chain descriptions for the views, from each design's routed database and
+# its kit's Liberty. views-% empties the folder and then calls these.
+chains-pinega_hec chains-pinega_hec_eco: chains-%:
+	@test -f $($*_SOURCE).odb || { echo "CHAINS FAIL $*: $($*_SOURCE).odb is missing"; exit 1; }
+	@mkdir -p $(VIEWS)/$* build/scan_shift
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/write_chains.py $($*_SOURCE).odb $($*_KIT)/lib $* \
+		$(VIEWS)/$*/$*_chains.json > build/scan_shift/chains_$*.log 2>&1 \
+		|| { grep FAIL build/scan_shift/chains_$*.log | head -20; exit 1; }
+	@tail -n 1 build/scan_shift/chains_$*.log
+
+# Gate simulation of each design's stuck-at patterns on its routed netlist,
+# and faults planted in copies of it that the patterns must catch.
+ATPG ?= build/atpg
+PATTERN_COUNT ?= all
+PATTERN_JOBS ?= 8
+PLANTED_SEED ?= 1
+PLANTED_JOBS ?= 4
+PLANTED_FAULTS ?=
+
+.PHONY: pattern-sim-pinega_hec pattern-sim-pinega_hec_eco planted-pinega_hec planted-pinega_hec_eco
+
+pattern-sim-pinega_hec pattern-sim-pinega_hec_eco: pattern-sim-%:
+	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
+	$(PYTHON) scripts/pattern_sim.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
+		build/pattern_sim/$* --count $(PATTERN_COUNT) --jobs $(PATTERN_JOBS)
+
+planted-pinega_hec planted-pinega_hec_eco: planted-%:
+	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
+	$(PYTHON) scripts/plant_faults.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
+		$(ATPG)/$*/faults.txt build/pattern_sim/$*/planted --seed $(PLANTED_SEED) --jobs $(PLANTED_JOBS) \
+		$(if $(PLANTED_FAULTS),--plant $(PLANTED_FAULTS))
