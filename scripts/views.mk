@@ -65,11 +65,11 @@ views-compare-$(1)-$(2)-$(3): views-flat-$(1)-$(2)-$(3) views-block-$(1)-$(2)-$(
 
 views-sdc-$(1)-$(2)-$(3): views-wrapper-$(1)
 	@$(call view_environment,$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) \
-		CHECK_SPEF=$($(1)_SIGNOFF_RUN)/parasitics/$(3).spef CHECK_REPORT=$(VIEWS)/$(1)/check/sdc_$(2)_$(3).txt \
+		CHECK_SPEF=$(VIEWS)/$(1)/signoff/parasitics/$(3).spef CHECK_REPORT=$(VIEWS)/$(1)/check/sdc_$(2)_$(3).txt \
 		$(STA) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/check_views_sdc.tcl \
 		> $(VIEWS)/$(1)/check/sdc_$(2)_$(3).log 2>&1 || { tail -5 $(VIEWS)/$(1)/check/sdc_$(2)_$(3).log; exit 1; }
 	@$(PYTHON) scripts/check_views_sdc.py compare $(VIEWS)/$(1)/check/sdc_$(2)_$(3).txt \
-		$($(1)_SIGNOFF_RUN)/report.json $(VIEWS)/$(1)/check/sdc_$(2)_$(3).json
+		$(VIEWS)/$(1)/signoff/report.json $(VIEWS)/$(1)/check/sdc_$(2)_$(3).json
 endef
 
 # the model's wrapper, with the netlist's ports
@@ -81,7 +81,7 @@ $(VIEW_DESIGNS:%=views-wrapper-%): views-wrapper-%:
 define view_corners
 .PHONY: views-spef-$(1)-$(2)
 views-spef-$(1)-$(2):
-	@$(PYTHON) scripts/compare_views.py $(VIEWS)/$(1)/$(1)_$(2).spef $($(1)_SIGNOFF_RUN)/parasitics/$(2).spef \
+	@$(PYTHON) scripts/compare_views.py $(VIEWS)/$(1)/$(1)_$(2).spef $(VIEWS)/$(1)/signoff/parasitics/$(2).spef \
 		$(patsubst $(2):%,%,$(filter $(2):%,$(VIEW_SCALE)))
 endef
 
@@ -130,6 +130,13 @@ $(VIEW_DESIGNS:%=views-%): views-%:
 	echo "views of $* in $(VIEWS)/$*, $$(( $$(date +%s) - start )) s"
 	@$(MAKE) --no-print-directory chains-$* VIEWS=$(VIEWS)
 
+# The sign-off run's report, extraction and timed ends are copied beside the
+# views first, and the checks read the copy. A sign-off fault's copy of the
+# project leaves out build/signoff, so a check that read the run there could
+# not run in it.
+view_reference_files = report.json $(VIEW_CORNERS:%=parasitics/%.spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=timing/$(mode)/%/sta.tsv))
+
 # Each check runs, and the target fails if any of them did: the SPEF of each
 # corner against the sign-off extraction, the abstract against the routed
 # database, each timing model against flat timing, and each mode's SDC
@@ -137,7 +144,10 @@ $(VIEW_DESIGNS:%=views-%): views-%:
 $(VIEW_DESIGNS:%=views-check-%): views-check-%:
 	@start=$$(date +%s); \
 	status=0; \
-	rm -rf $(VIEWS)/$*/check; \
+	rm -rf $(VIEWS)/$*/check $(VIEWS)/$*/signoff; \
+	mkdir -p $(VIEWS)/$*/signoff; \
+	( cd $($*_SIGNOFF_RUN) && cp --parents $(call view_reference_files) $(abspath $(VIEWS)/$*/signoff) ) \
+		|| { echo "VIEWS FAIL $*: the sign-off run $($*_SIGNOFF_RUN) lacks a reference file"; exit 1; }; \
 	$(MAKE) --no-print-directory -k -j $(VIEW_JOBS) $(VIEW_CORNERS:%=views-spef-$*-%) views-abstract-$* \
 		$(call view_cases,views-compare,$*) $(call view_cases,views-sdc,$*) || status=1; \
 	{ $(PYTHON) scripts/check_timing_model.py summary $(VIEWS)/$*/check && echo && \

@@ -129,5 +129,5 @@ name = "views_drop_budget"
 build = "python3 tests/faults/views_drop_budget.py build/views/pinega_hec/pinega_hec_func.sdc"
 command = "make views-sdc-pinega_hec-func-slow_1p08V_125C"
 says = "SDC FAIL func slow_1p08V_125C"
-needs = ["build/views/pinega_hec/pinega_hec.v", "build/views/pinega_hec/pinega_hec_func.sdc", "build/signoff/pinega_hec/report.json", "build/signoff/pinega_hec/parasitics/slow_1p08V_125C.spef", "build/signoff/pinega_hec/timing/func/slow_1p08V_125C/sta.tsv"]
+needs = ["build/views/pinega_hec/pinega_hec.v", "build/views/pinega_hec/pinega_hec_func.sdc", "build/views/pinega_hec/signoff/report.json", "build/views/pinega_hec/signoff/parasitics/slow_1p08V_125C.spef", "build/views/pinega_hec/signoff/timing/func/slow_1p08V_125C/sta.tsv"]
 release = true
