@@ -254,36 +254,36 @@ Hand-off views
 
 ``make views`` writes the views of the final database to ``build/views``:
 the GDS, a LEF abstract, the final netlist, the SDC of each mode as the
-timer reads it after the tree, and a Liberty timing model and a SPEF for
-each corner. Each corner is written in a session of its own, so that each
-model has its own corner's clock-to-output. The function mode is read there
-without the ports' driving cell, which would otherwise be counted into every
-arc. The extraction rules are nominal, so the SPEF of the slow and fast
+timer reads it after the tree, a Liberty timing model for each mode and
+corner, a SPEF for each corner and the chain description. Each model is
+written in a session of its own, so that it has its own corner's
+clock-to-output and its own mode's paths (Integration, Timing models). The extraction rules are nominal, so the SPEF of the slow and fast
 corners has its capacitance scaled by 1.12 and 0.88, as the sign-off command
 scales it.
 
 Scan shift simulation
 ---------------------
 
-``make scan-shift`` writes a flat netlist from the placed database and
-simulates it in Icarus with the kit's cell models and the behavioural models
-of the SRAMs. ``test_mode`` and ``scan_en`` are held at 1, ``rst_n`` and
-``reg_rst_n`` are held high, and ``clk`` and ``reg_clk`` both run at 40 ns.
-All eight chains shift at once. Each chain is fed its own stretch of a 32-bit
-maximal-length sequence for twice the length of the longest chain plus 256
-cycles. A chain passes when its scan output repeats its own pattern, not
-inverted, after exactly as many cycles as the stitching step reported flops
-for it in the placement log. Otherwise the chain is reported as broken,
-inverted, crossed with another chain or of the wrong length, and the target
-fails. A routed database is checked by setting ``SCAN_DB`` to its path, and
-is compared against the same placement log.
+``make scan-shift`` writes a flat netlist and the chain description of
+``SCAN_DB`` (the placed database by default) and simulates the netlist in
+Icarus with the kit's cell models and the behavioural models of the SRAMs,
+on the tester timing of the Integration page. ``test_mode`` and ``scan_en``
+are held at 1, ``rst_n`` and ``reg_rst_n`` are held high, and ``clk`` and
+``reg_clk`` both run at 40 ns. All eight chains shift at once, each fed its
+own stretch of a 32-bit maximal-length sequence. Chain length, polarity and
+the value of every cell must match the description, and each reset pulsed
+alone must clear exactly the cells listed for it. Otherwise the chain is
+reported as broken, inverted, crossed with another chain, of the wrong
+length or out of order, and the target fails.
 
 The kit's flop models change Q at the clock edge itself. Behind a clock tree,
 a flop whose clock passes through more buffers than its neighbour's then takes
 the neighbour's new bit. The simulation therefore uses a copy of the models
 with 0.1 ns on Q.
 
-A copy of the placed database was changed in three ways: the scan inputs of
+A copy of the routed database was changed in three ways: the scan inputs of
 chains 2 and 3 were swapped, chain 4 was left open at its 301st flop, and an
-inverter was placed ahead of ``scan_out[5]``. That copy failed on exactly
-those four chains, each with its own cause.
+inverter was placed ahead of ``scan_out[5]``. The description script refused
+it (three chains ending on the wrong scan output, 297 flops on no chain).
+Simulated against the routed database's own description, it failed on
+exactly those four chains: 2 and 3 crossed, 4 broken, 5 inverted.

@@ -38,9 +38,10 @@ view                   files
 GDS                    ``NAME.gds``
 LEF abstract           ``NAME.lef``
 netlist                ``NAME.v``, and ``NAME_supply.v`` with supply pins
-Liberty timing model   ``NAME_CORNER.lib``, one for each corner
+Liberty timing model   ``NAME_MODE_CORNER.lib``, one for each mode and corner
 SPEF                   ``NAME_CORNER.spef``, one for each corner
-SDC                    ``NAME_func.sdc``, ``NAME_shift.sdc``
+SDC                    ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME_capture.sdc``
+chain description      ``NAME_chains.json``
 ====================== ======================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -50,8 +51,8 @@ rules (the updated ones for the ECO), with the capacitance scaled by 1.12 at
 the slow and 0.88 at the fast corner, as sign-off scales it. The SDC
 references each port delay to a register at the mean clock arrival. ``make
 views-check`` compares each SPEF with the sign-off extraction, the abstract
-with the routed database and each timing model with the flat netlist. Chip
-timing on the Liberty models remains an estimate until it is repeated flat.
+with the routed database, each timing model with the flat netlist and each
+mode's SDC with the sign-off run. No chip-level run has read the views.
 
 Placement and pins
 ------------------
@@ -100,7 +101,7 @@ measured 0.101% (1.21 mV) the same way.
 Clocks
 ------
 
-``clk`` carries core_clk (8.695 ns in func, 40 ns in shift) and ``reg_clk``
+``clk`` carries core_clk (8.695 ns in func, 40 ns in shift and capture) and ``reg_clk``
 carries reg_clk (40 ns), asynchronous to it. ``reg_clk`` must stay slower
 than ``clk``, because the register handshake relies on it.
 
@@ -122,21 +123,21 @@ on the routed database, with the flow's nominal extraction at every corner.
 ======= ========================================= ============ ================
 corner  insertion delay, ns                       pinega_hec   pinega_hec_eco
 ======= ========================================= ============ ================
-slow    core_clk registers, mean                  1.909        1.946
-slow    reg_clk registers, mean                   0.534        0.550
+slow    core_clk registers, mean                  1.909        1.947
+slow    reg_clk registers, mean                   0.534        0.549
 slow    core_clk registers, spread (nominal)      0.411
 slow    SRAM clock pins, earliest-latest (nom.)   0.899-1.577
 typ     core_clk registers, mean                  1.213        1.235
 typ     reg_clk registers, mean                   0.336        0.345
 typ     core_clk registers, spread (nominal)      0.259
 typ     SRAM clock pins, earliest-latest (nom.)   0.585-1.030
-fast    core_clk registers, mean                  0.821        0.833
+fast    core_clk registers, mean                  0.821        0.834
 fast    reg_clk registers, mean                   0.223        0.228
 fast    core_clk registers, spread (nominal)      0.185
 fast    SRAM clock pins, earliest-latest (nom.)   0.406-0.724
 ======= ========================================= ============ ================
 
-The ECO's extra wire capacitance lengthens the tree by 37 ps at the slow
+The ECO's extra wire capacitance lengthens the tree by 38 ps at the slow
 corner, so a chip on the updated kit balances to the ECO's column. At the
 slow corner the code tables are clocked 0.35 ns and the other SRAM ports
 0.78 to 1.01 ns ahead of the registers that launch into them, and the port
@@ -145,25 +146,62 @@ registers lie within 0.17 ns of the mean.
 Timing models
 -------------
 
-Each corner's Liberty model is written in a session with only that corner
-loaded and without the ports' driving cell, and ``make views-check`` reads it
-in place of the block under the same port constraints. Port by port, the
-model's setup and hold windows must match flat timing of the routed
-netlist with its SPEF within 20 ps, plus half the slew at the clock pin,
-since the model folds the clock tree into arcs taken from an ideal edge
-there. On inputs the model may read later by a further 5% of the worst
-path's data delay and capture clock latency, because it builds each input
-check as one value without the 5% derate that sign-off applies. The earliest
-and latest clock insertion must match within 20 ps plus half the clock-pin
-slew. The model cannot state the mean arrival that the port budgets count
-from, which the table above gives.
+There is one Liberty model for each mode and corner, ``NAME_MODE_CORNER.lib``
+for func, shift and capture at the three corners. Each is written in a
+session of its own with only that corner's libraries and the mode's sign-off
+SDC loaded. A chip timed in a mode must read that mode's model and SDC,
+because ``scan_en`` and ``test_mode`` are set by case analysis and select
+other paths from the inputs. In shift and capture ``rst_n`` and
+``reg_rst_n`` reach the flops through the test-mode reset bypass, and only
+those models carry it.
 
-The largest differences were on input hold, where the model promised more
-slack than flat timing: 0.205 ns at the slow corner (``res1_valid``),
-0.116 ns at typical and 0.073 ns at fast for the frozen design, and 0.208,
-0.118 and 0.078 ns for the ECO, all within the derate allowance.
-A chip that times the block's inputs on the model should keep that much
-hold margin at those ports, or time them flat.
+The clock-to-output arcs and the clock insertion of ``clk`` and ``reg_clk``
+are nominal, so the chip derates them as it derates any cell. The input
+setup and hold checks carry the block's own 5% derates, late data against
+early clock for setup and the reverse for hold, because a timer applies no
+cell derate to a check arc. ``write_timing_model`` ignores the derates, so
+each input's checks are taken again from the derated paths and written into
+the model. ``rst_n`` and ``reg_rst_n`` are bounded by ``set_max_delay
+-ignore_clock_latency`` in every mode, so their checks count from the clock
+edge at the pin without the block's clock latency. A chip that times their
+recovery against the clock instead reads them pessimistic by the insertion
+delay.
+
+Every arc counts from the model's pin. Long wires reach some pins, so their
+capacitance is large: 0.14 pF at ``clk`` and up to 0.29 pF at ``scan_in[5]``
+and ``scan_out[5]`` at the slow corner. The models were written with
+``sg13g2_buf_4`` at every input, and the delay that a timer computes for
+that driver into the lumped pin capacitance was taken out of each arc. They
+hold under two integration conditions:
+
+* Each input is driven by ``sg13g2_buf_4`` or a driver of the same
+  strength.
+* ``clk`` and ``reg_clk`` are driven with the transition below, that of
+  ``sg13g2_buf_4`` into the pin. The block's clock tree was timed from this
+  edge, and a slower one makes every arc slower than the model states.
+
+====== =========== ============== ==================
+corner pin         ``pinega_hec`` ``pinega_hec_eco``
+====== =========== ============== ==================
+slow   ``clk``     0.236 ns       0.246 ns
+slow   ``reg_clk`` 0.127 ns       0.135 ns
+typ    ``clk``     0.142 ns       0.147 ns
+typ    ``reg_clk`` 0.078 ns       0.082 ns
+fast   ``clk``     0.083 ns       0.086 ns
+fast   ``reg_clk`` 0.049 ns       0.051 ns
+====== =========== ============== ==================
+
+``make views-check`` times each model in a wrapper under its mode's SDC,
+whose derates act on the model as on any cell, against flat timing of the
+routed netlist with the view's SPEF. At each port, check, mode and corner
+the model may be more pessimistic than flat timing but not more optimistic
+than 10 ps, and the earliest and latest clock insertion must agree within
+20 ps. The worst pessimism of each port group (residual, packet, register,
+scan, reset) is reported, and any above 0.3 ns is listed. Each mode's SDC
+is checked too. Read in a fresh session with the routed netlist and the
+sign-off extraction, it must give the sign-off run's worst setup and hold
+slack of each clock at each corner within 5 ps, with every end that
+sign-off times matched. The results are in the Release 1.1 run record.
 
 Resets
 ------
@@ -188,9 +226,13 @@ Interface page, Resets, gives the outcome at each phase of an access.
 * ``reg_rst_n`` alone clears ``reg_ack``, ``reg_error`` and the handshake on
   the ``reg_clk`` side, and starts no access in the core. An access that the
   core has already started is completed without an acknowledge.
-* ``test_mode`` at 1 makes every reset synchronizer pass its pin straight
-  through, so both resets act directly on their flops, the table drivers
-  included. The tester must hold both resets high while it shifts.
+* ``test_mode`` at 1 makes every reset synchronizer, the code tables'
+  reset mux and the register port's copy of the core reset pass their pins
+  straight through. ``rst_n`` then clears flops on both clocks, and
+  ``reg_rst_n`` the flops on ``reg_clk`` that it reaches. The chain
+  description lists them. The tester holds both resets high while it
+  shifts, and changes them only while both clocks are stopped, at least one
+  tester period from any clock pulse (Scan test).
 
 SRAM test pins
 --------------
@@ -215,10 +257,12 @@ other ``*_BIST_*`` inputs            0      BIST clock, enables, address, data a
 Scan
 ----
 
-Every flop is a scan flop, and clock gates are ``sg13g2_slgcp_1`` with
-their test enable on ``scan_en``. No chain ends on a synchronizer's first
-stage. The lengths below come from the placement log (FLW-0052) and can
-change with each placement. The ECO keeps every register and chain.
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), and clock gates are
+``sg13g2_slgcp_1`` with their test enable on ``scan_en``. The chains are
+stitched after global placement, so their order can change with each
+placement. The ECO keeps every register and chain, and its chain description
+equals the frozen design's. No chain ends on a synchronizer's first stage,
+and no chain of either design has an inversion.
 
 ======== ====================================== ========= =============
 chains   ports                                  clock     flops
@@ -227,19 +271,170 @@ chains   ports                                  clock     flops
 7        ``scan_in[7]`` to ``scan_out[7]``      reg_clk   89
 ======== ====================================== ========= =============
 
-============ ======== ========= ===============================================
-input        func     shift     effect of 1
-============ ======== ========= ===============================================
-scan_en      0        1         chains shift, clock gates pass the clock
-test_mode    0        1         reset synchronizers pass their pins through
-============ ======== ========= ===============================================
+============ ====== ======= ======== ==============================================
+input        func   shift   capture  effect of 1
+============ ====== ======= ======== ==============================================
+scan_en      0      1       0        chains shift, clock gates pass the clock
+test_mode    0      1       1        the reset synchronizers, the code tables'
+                                     reset mux and the register port's copy of
+                                     the core reset pass their pins through
+============ ====== ======= ======== ==============================================
 
-In shift both clocks run at 25 MHz from the tester, and in function both
-test inputs must be tied to 0. Sign-off proves equivalence with them at 0
-and the scan ports left out. ``make scan-shift`` shifts a pattern through
-every chain of the placed or routed netlist. There is no capture-mode
-constraint and no test pattern set. Shifting drives the code tables'
+In function both test inputs must be tied to 0. Sign-off proves equivalence
+with them at 0 and the scan ports left out. Shifting drives the code tables'
 enables from chain data, so the tables are loaded again after a scan test.
+
+Test protocol
+~~~~~~~~~~~~~
+
+Both clocks come from the tester with a period of 40 ns. A pulse rises at
+0 ns of its period and falls at 20 ns. Inputs change 10 ns after the rising
+edge, and outputs are strobed 30 ns after it.
+
+========= ==================================================================
+sequence  rule
+========= ==================================================================
+shift     ``scan_en``, ``test_mode``, ``rst_n`` and ``reg_rst_n`` are at 1
+          and every other data input at 0. ``clk`` and ``reg_clk`` pulse
+          together once a period. The first cell of a chain takes
+          ``scan_in`` at the rising edge, and ``scan_out`` shows the last
+          cell. Shorter chains are padded at the front of a load.
+capture   With both clocks stopped, ``scan_en`` falls to 0 at least one
+          period before the first pulse, and ``test_mode`` stays at 1. The
+          data inputs take their test values, and the outputs are measured
+          before the first pulse. Each pulse is one period of ``clk`` or of
+          ``reg_clk``, never both, and pulses are at least one period apart.
+          ``scan_en`` rises again at least one period before the unload.
+reset     ``rst_n`` or ``reg_rst_n`` changes only while both clocks are
+          stopped, at least one period from any pulse. It is low for one
+          period, and one more period passes before the next pulse.
+========= ==================================================================
+
+In test mode ``rst_n`` clears flops on both clocks, and ``reg_rst_n`` those
+on reg_clk that it reaches. In both designs ``rst_n`` clears 651 flops on
+core_clk and 5 on reg_clk, and ``reg_rst_n`` clears 10 flops on reg_clk.
+Three of them (``request``, ``reg_ack`` and ``reg_error``) are cleared by
+either reset.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+``NAME_chains.json`` in each view set describes the chains of the set's
+routed database. ``make chains-NAME`` writes it with
+``scripts/write_chains.py``, and ``make views-NAME`` calls that target at its
+end. The script traces each chain from ``scan_in`` through buffers and
+inverters to a flop's ``SCD`` pin, and on from its ``Q``. It stops with
+``CHAINS FAIL`` unless every scan flop lies on exactly one chain, each chain
+has one clock, and every ``SCE`` follows ``scan_en``.
+
+The flops that a reset clears are found by evaluating the reset network with
+the kit's Liberty functions in three values. ``test_mode`` is at 1,
+``scan_en`` at 0 and the other reset high, and every other input and every
+flop and macro output is unknown. A flop counts as cleared only when its
+``RESET_B`` is then certainly 0. With both resets high, every ``RESET_B``
+must be certainly 1, in shift and in capture.
+
+========================== ============================================================
+key                        content
+========================== ============================================================
+``format``                 ``pinega_hec chain description 1``
+``design``, ``database``   the view set, and the routed database it was read from
+``test_pins``              value of ``scan_en`` and ``test_mode`` in func, shift and
+                           capture
+``clocks``                 SDC name and port of each clock
+``chains``                 ``index``, ``scan_in``, ``scan_out``, ``clock``,
+                           ``length``, ``cells`` and ``output_inverted`` of each chain
+``cells``                  ``instance`` and ``inverted`` of each flop in shift order,
+                           the first next to ``scan_in``
+``resets``                 for ``rst_n`` and ``reg_rst_n``, the flops on each clock
+                           that it clears in test mode
+``protocol``               period, input and strobe times, and the shift, capture
+                           and reset sequences in words
+========================== ============================================================
+
+Instance names are those of the set's netlist without Verilog escapes
+(``u_lane0.acc_init[53]$_DFF_P_``). ``inverted`` is true where an odd number
+of inverters lies between the previous cell's ``Q`` (or ``scan_in``) and the
+cell's ``SCD``, and ``output_inverted`` likewise between the last ``Q`` and
+``scan_out``.
+
+Pattern file
+~~~~~~~~~~~~
+
+The stuck-at patterns of each set are a text file with one statement a line.
+Lines that start with ``#`` are comments.
+
+================================ =====================================================
+line                             meaning
+================================ =====================================================
+``format pinega_hec patterns 1`` first statement
+``design NAME``                  the view set
+``chain I LENGTH``               one for each chain, as in the chain description
+``pattern N KIND``               start of pattern N, numbered from 0 in file order,
+                                 KIND ``flush``, ``capture`` or ``reset``
+``load I BITS``                  one for each chain, character k the value loaded
+                                 into cell k (0 or 1)
+``force PORT VALUE``             one for each data input bit other than ``scan_en``,
+                                 ``test_mode``, ``scan_in`` and the clocks
+``measure PORT VALUE``           an output before the first pulse (0, 1 or X)
+``pulse NAME``                   ``core_clk``, ``reg_clk``, ``rst_n`` or
+                                 ``reg_rst_n``, in order
+``unload I BITS``                value of each cell after the last pulse (0, 1 or X)
+``end``                          end of the pattern
+================================ =====================================================
+
+Pattern 0 is the chain flush, which unloads the bits it loads without a
+capture. ``rst_n`` and ``reg_rst_n`` stay at 1 unless a pulse line names
+them. The bits are the values held in the flops. The inversions of the chain
+description are applied when they are turned into ``scan_in`` and
+``scan_out`` values, and an X is not compared.
+
+Scan checks
+~~~~~~~~~~~
+
+``make scan-shift SCAN_DB=DATABASE`` writes the chain description and a
+netlist from a placed or routed database and simulates the netlist in Icarus,
+with the tester timing above. Each chain is fed its own stretch of a 32-bit
+maximal-length sequence. Its length and polarity at ``scan_out`` and the
+value in each of its cells must agree with the description, otherwise the
+chain is reported as broken, inverted, crossed, of the wrong length or out of
+order. Every cell is then loaded with 1, each reset is pulsed alone as in
+capture, and exactly the cells that the description lists for it must
+unload 0.
+
+``make pattern-sim-NAME`` simulates the set's patterns on its routed netlist
+in the same way, in chunks of 16 patterns on up to eight processes, and every
+unmasked unload and measure bit must match. A chunk starts only while it can
+end within 20 minutes, after the first 64 patterns, so the simulated patterns
+are always the first of the file. ``make planted-NAME`` draws 20 faults that
+the fault list calls detected, with seed 1, plants each in a copy of the
+routed netlist as a constant, and simulates the flush and the pattern named as
+its first detection. Every planted fault must make a mismatch.
+
+The three simulations use a copy of the kit's cell models with 0.1 ns on
+``Q``. The kit's flop models change ``Q`` at the clock edge itself, so a
+flop whose clock passes through more tree buffers than its neighbour's
+would otherwise take the neighbour's new bit.
+
+Test patterns
+~~~~~~~~~~~~~
+
+``make atpg`` writes each set's stuck-at patterns to
+``build/atpg/NAME/patterns.txt`` and the class of every collapsed fault to
+``faults.txt``. Pattern 0 is the chain flush. Every other pattern loads the
+chains, forces the data inputs and measures the outputs, then gives one pulse
+of ``clk`` or of ``reg_clk``, or a pulse of ``rst_n`` or ``reg_rst_n`` with
+both clocks stopped, and unloads. ``scan_in`` is not forced in capture.
+Every SRAM output is taken as unknown, and no pattern reads an SRAM word
+back. The SRAM test pins are tied inside the block, so the arrays and most
+of their address and data logic are not covered by these patterns.
+
+The fault list has two stuck-at faults on every cell pin and every port,
+collapsed by equivalence. Fill cells, tie cells, antenna diodes and the SRAM
+insides are left out. Test coverage leaves out the faults proven untestable
+(redundant, tied, or blocked by ``test_mode``) and counts the faults blocked
+by an SRAM against the design. It is 93.58% for both sets, short of the 95%
+target (Stuck-at patterns run record).
 
 Port budgets
 ------------
@@ -265,12 +460,16 @@ func  ``scan_in[6:0]``, ``scan_out[6:0]``          south core_clk 0         0
 func  ``scan_in[7]``, ``scan_out[7]``              south reg_clk  0         0
 shift ``res*``, ``pkt_*``, ``scan_*[6:0]``         all   core_clk 20 / 0    20 / 0
 shift register port, ``scan_*[7]``                 south reg_clk  20 / 0    20 / 0
+capt. ``res*``, ``pkt_*``, ``scan_*[6:0]``         all   core_clk 20 / 0    20 / 0
+capt. register port, ``scan_*[7]``                 south reg_clk  20 / 0    20 / 0
 ===== ============================================ ===== ======== ========= =========
 
 In func the scan ports carry no data, and their paths are bounded by one
-core period. ``rst_n`` and ``reg_rst_n`` are asynchronous and bounded by
-8.695 ns to their synchronizers, with no hold check. ``scan_en`` and
-``test_mode`` are set by case analysis in both modes.
+core period. ``rst_n`` and ``reg_rst_n`` are asynchronous in every mode and
+bounded by 8.695 ns, with no hold check and no port delay. ``scan_en`` and
+``test_mode`` are set by case analysis in each mode. The paths between
+core_clk and reg_clk are bounded by 8.695 ns in every mode, with no hold
+check. In capture that holds because the tester pulses one clock at a time.
 
 Stream and ground decoding
 --------------------------

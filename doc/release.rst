@@ -1,5 +1,85 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the test and timing-model hand-off to both designs of
+release 1.0, the frozen design ``pinega_hec`` and its ECO
+``pinega_hec_eco``. It changes no RTL and no flow script, and the frozen
+design's routed DEF is the file that release 1.0 signed off. The release
+is the commit that adds this section. Its ``make signoff`` run was made on
+commit a339c6d. Commit c206b0d then changed where the views checks read the
+sign-off run, and the commits after it change documents and run records
+only.
+
+What changed
+~~~~~~~~~~~~
+
+* Capture mode. ``constraints/capture.sdc`` holds ``scan_en`` at 0 and
+  ``test_mode`` at 1, with both clocks at 40 ns from the tester and every
+  data port at 20 ns each way. Both sign-off configurations gain the mode,
+  and a crossing entry of its own covers the resets in shift and capture.
+  Capture meets setup and hold on the frozen database as built, so no
+  capture ECO stage was needed.
+* The kit-update ECO repairs hold in func, shift and capture, one session
+  for each mode, with withdrawn cells kept out and kept cells locked. It
+  added three hold buffers for shift. The kept-cell figure now counts
+  standard cells only (26,001, none moved).
+* Timing models for each mode and corner, with nominal delay arcs and clock
+  insertion and the block's derates in the input checks only, written for a
+  stated input driver and clock transition. ``make views-check`` is
+  one-sided, and each mode's views SDC is held to the sign-off run's slack.
+* A chain description for each view set, written from the routed database,
+  which the scan shift simulation reads.
+* The project's own stuck-at pattern generator and fault simulator, with
+  the chain flush fault-simulated in shift mode. A share of the patterns is
+  simulated on each routed netlist, and twenty planted faults must each be
+  seen.
+* ``eco/kit_update.py`` gained a header, and ``make frozen-def`` holds the
+  rebuilt frozen DEF to release 1.0's.
+
+What was run
+~~~~~~~~~~~~
+
+============================================ ====================================
+run                                          result
+============================================ ====================================
+``make signoff`` on a clean checkout of      SIGNOFF PASS for ``pinega_hec`` and
+a339c6d: both designs built, both sign-off   ``pinega_hec_eco`` in func, shift
+runs, own checks, views and their checks,    and capture; every own check,
+stuck-at patterns, 128 of them simulated     views check, pattern simulation and
+on each routed netlist, planted faults       planted-fault check passed; test
+                                             coverage 93.58%, target missed
+``signoff run ... --release``, ECO,          SIGNOFF PASS
+configuration of a339c6d
+``signoff run ... --release``, frozen        failed on the ``views_drop_budget``
+design, configuration of a339c6d             fault's copy, fixed in c206b0d
+``signoff run ... --release``, frozen        SIGNOFF PASS
+design, configuration of c206b0d
+``make ci`` (CI on every landing)            passed
+============================================ ====================================
+
+The results are in the README and in the run records Release, Kit update
+by ECO and Stuck-at patterns.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Test coverage is 93.58% on both designs, short of the 95% target. The
+  faults blocked by the SRAMs (6,797) and the scan-enable faults that the
+  chain flush cannot settle (2,312) make up the gap (run record Stuck-at
+  patterns).
+* Only the first 128 patterns of each design are simulated at gate level by
+  ``make signoff``. The gate simulation has no SDF and checks logic and
+  protocol only.
+* The ECO's views SDC reads the function mode's fast-corner setup slack
+  4.0 ps from the sign-off run's, against a 5 ps limit, because it takes one
+  reference register for all three corners.
+* No chip-level run has read the views.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Pinega-HEC is the frozen design ``pinega_hec`` on the
 installed IHP SG13G2 kit and its ECO ``pinega_hec_eco`` on the kit with the
@@ -8,7 +88,7 @@ Its sign-off runs were made on commit 446254c, and the commits after it
 change documents and run records only.
 
 Contents
---------
+~~~~~~~~
 
 =========================== ==================================================
 part                        where
@@ -34,7 +114,7 @@ SPEF for each corner and SDC for each mode. The Integration page says which
 set serves which kit.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 ============================================ =================================
 run                                          result
@@ -51,7 +131,7 @@ The run records are in ``runs/``: the ECO in the record Kit update by ECO,
 the release runs and the view checks in the record Release 1.0.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The standard's own low-entropy code set needs 3,428 table words and does
   not fit the 512-word code table of a lane (design review, row R1). The

@@ -43,4 +43,8 @@ ECO, first sign-off         sign-off      \-        \-        \-        0       
 ECO, recorded               sign-off      +0.366    0.000     +0.038    0          0       1,336,608 (55%)      eco.rst
 release runs, both          sign-off      +0.366    0.000     +0.035    0          0       \-                   release.rst
 make signoff, both designs  sign-off      +0.366    0.000     +0.035    0          0       \-                   release.rst
+capture, frozen as built    timing only   +3.861    0.000     +0.035    0          \-      \-                   release.rst
+ECO, three-mode repair      sign-off      +0.369    0.000     +0.050    0          0       1,336,652 (55%)      eco.rst
+stuck-at patterns, both     patterns      \-        \-        \-        \-         \-      \-                   atpg.rst
+make signoff 1.1, both      sign-off      +0.369    0.000     +0.035    0          0       \-                   release.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================

@@ -6,8 +6,9 @@ Stuck-at patterns
 the routed netlist of each design, with the cell functions read from the
 design's kit Liberty at run time and the chain order from the chain
 description. The frozen design was run on ``build/flow/9_final.v`` and the
-ECO on ``build/eco/4_final.v`` (the build of 16:57 UTC), 4 threads and seed
-12345 each. Both runs fail their target of 95% test coverage::
+ECO on ``build/eco/4_final.v``, 4 threads and seed 12345 each. ``make
+signoff`` on a clean checkout of commit a339c6d repeated both runs with the
+same fault lists. Both runs fail their target of 95% test coverage::
 
     class chain 35602 24.06%
     class capture 97187 65.67%

@@ -137,7 +137,7 @@ setup                +0.382 / +1.387 / +1.909  +0.203 / +1.332 / +1.883  +0.366 
 hold                 +0.171 / +0.089 / +0.035  +0.208 / +0.108 / +0.039  +0.196 / +0.109 / +0.038
 withdrawn cells      (none withdrawn)          6,377                     0
 placed cells         32,378                    32,378                    32,384
-kept cells moved     \-                        \-                        0 of 26,007 (0.00%)
+kept cells moved     \-                        \-                        0 of 26,001 (0.00%)
 cells swapped        \-                        \-                        6,377, of them 2,070 moved
 cells added          \-                        \-                        2 buffers, 4 antenna diodes
 nets rerouted        \-                        \-                        9,180 (sign-off), 9,667 wires destroyed
@@ -153,3 +153,47 @@ The frozen design on the updated kit was timed by OpenROAD only, not by
 the sign-off command, which can't read its withdrawn cells. The swap from
 the frozen database to the swap stage is held by the project's own
 ``scripts/check_swap.py``, not by the sign-off command's frozen check.
+
+Release 1.1: hold in every mode
+-------------------------------
+
+Release 1.0's repair stage read the function mode's constraints alone.
+Release 1.1 adds the capture mode and repairs hold in shift and capture
+too. One OpenROAD session holds one mode's constraints: an attempt with one
+scene for each mode and corner (``define_scene``, ``read_sdc -mode``) timed
+only the last mode read and carried the function mode's bounds into it
+(``scan_out[5]`` required at -11.57 ns in capture). The stage therefore runs
+three sessions, each on the database of the one before. The function mode's
+session is release 1.0's repair. The shift and capture sessions repair hold
+only, with every cell locked that the session did not add or resize, so the
+swapped cells do not move again::
+
+    [INFO FLW-0910] func: 26001 cells locked, 6379 new, resized or swapped cells to legalize
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0910] shift: 32380 cells locked, 3 new, resized or swapped cells to legalize
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0910] capture: 32383 cells locked, 0 new, resized or swapped cells to legalize
+
+The three shift buffers lie on scan paths, one of them at ``scan_in[4]``,
+where hold was met but under the repair's 0.05 ns margin. Routing added seven
+antenna diodes. ``make eco-check`` still finds no withdrawn cell, the
+macros, pins and outline unchanged, and none of the 26,001 kept standard
+cells moved. Release 1.0 counted the six macros among the kept cells
+(26,007); they are now held by the macro check alone, so the figure counts
+standard cells.
+
+Sign-off of the ECO in all three modes, slack in ns at slow / typical /
+fast, from the sign-off run of ``make signoff`` on commit a339c6d:
+
+============== ========================= =========================
+mode, check    release 1.0               release 1.1
+============== ========================= =========================
+func setup     +0.366 / +1.374 / +1.899  +0.369 / +1.375 / +1.900
+func hold      +0.196 / +0.109 / +0.038  +0.209 / +0.113 / +0.050
+shift hold     met, not repaired         +0.210 / +0.113 / +0.050
+capture setup  no mode                   +4.377 / +6.122 / +7.105
+capture hold   no mode                   +0.209 / +0.113 / +0.050
+cells added    2 buffers, 4 diodes       5 buffers, 7 diodes
+nets rerouted  9,180                     9,221
+placed cells   32,384                    32,390
+============== ========================= =========================

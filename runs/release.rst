@@ -1,5 +1,137 @@
-Release 1.0: sign-off of both designs and the hand-off views
-============================================================
+Releases: sign-off of both designs and the hand-off
+===================================================
+
+Release 1.1
+-----------
+
+Release 1.1 rests on the same kinds of runs as release 1.0: a ``make
+signoff`` from a clean checkout of commit a339c6d, which now also writes the
+views of three modes with their checks and runs the stuck-at patterns, and
+a ``signoff run ... --release`` of each configuration.
+
+Confirming run
+~~~~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit a339c6d rebuilt the frozen
+design (21 minutes to GDS), then ran its sign-off beside the kit
+update and the ECO, and then the ECO's sign-off, both in func, shift and
+capture::
+
+    SIGNOFF PASS pinega_hec: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 32 passed; not applicable: rebuilt, levels
+
+The frozen design's routed DEF is the file that release 1.0 signed off.
+The release 1.0 commit 7d2aee0 was built again in a checkout of its own,
+and the two DEFs were compared with ``cmp`` and by SHA-256 (609f889e...,
+also the value that ``make frozen-def`` holds). The routed netlists were
+equal too. Capture therefore needed no ECO stage of its own: on the frozen
+database as built, its setup slack is +3.861 / +5.806 / +6.906 ns and its
+hold slack +0.171 / +0.089 / +0.035 ns at slow / typical / fast, the same
+hold as func, since the clocks, uncertainty and hold budgets are the same
+and the paths between the clocks keep their false hold.
+
+The own checks passed on both designs, among them the new ones::
+
+    DEF PASS build/flow/9_final.def equals release 1.0's routed DEF
+    SCAN PASS resets: rst_n clears 656 cells and reg_rst_n 10, as described
+    SCAN PASS 8 chains, 3256 cycles at 40 ns
+    SWAP PASS 116102 instances, 6377 swapped by the table, nothing else changed
+    ok    moved cells: 26001 kept standard cells, 0 moved, 0 removed, 0.00% (limit 5.00%)
+    ECO PASS
+
+The stuck-at patterns of both designs were generated and simulated in the
+same run::
+
+    ATPG FAIL pinega_hec test coverage 93.58% against at least 95.00%
+    ATPG FAIL pinega_hec_eco test coverage 93.58% against at least 95.00%
+    PATTERNS PASS 128 patterns, 548137 bits compared (patterns 0 to 127 of 2574 in pinega_hec, 15.5 min, 7 processes)
+    PATTERNS PASS 128 patterns, 547881 bits compared (patterns 0 to 127 of 2559 in pinega_hec_eco, 16.1 min, 7 processes)
+    PLANTED PASS 20 faults
+    PLANTED PASS 20 faults
+
+The coverage target was missed on both designs (run record Stuck-at
+patterns), so ``make signoff`` ended with a failure on that check alone,
+after 103 minutes.
+The record of the main figures passed at both levels (19 of 19). The
+capture mode added about 9,700 timed endpoints, two exceptions and about
+1,530 excepted endpoints to each design, and the ECO's three-mode repair
+changed its slack, so ``runs/signoff.csv`` was renewed from development
+runs on the same databases before the release commit, and this run
+repeated their figures.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/pinega_hec_eco.toml --release`` on the build of that
+run, with the configuration of commit a339c6d, into its own output folder::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS pinega_hec_eco: 32 passed; not applicable: rebuilt, levels
+
+The frozen configuration's release run on commit a339c6d failed on one of
+its new views faults, before any design check did::
+
+    ERROR faults       6 of 7 items passed, 185 s
+            error views_drop_budget: the command fails without the fault: Error: check_views_sdc.tcl, 37 build/signoff/pinega_hec/parasitics/slow_1p08V_125C.spef is missing
+
+The fault's copy of the project had no ``build/signoff`` folder, although
+the fault named the file under ``needs``, so its clean run could not read
+the sign-off extraction. Commit c206b0d makes ``make views-check`` copy the
+sign-off run's report, extraction and timed ends beside the views and read
+them there, and the fault now needs those copies. ``make views
+views-check`` of commit c206b0d then rewrote and checked both view sets on
+the same build (all checks passed, with the same figures), and the frozen
+configuration of commit c206b0d was run with ``--release``::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  faults       7 of 7 items passed, 106 s
+    SIGNOFF PASS pinega_hec: 31 passed; not applicable: frozen, rebuilt, levels
+
+The ECO's configuration is the same in both commits. Both passing reports
+carry ``"release": true`` and nothing not run. The kit's extra DRC rules
+are left out of a release run of a design this size by the command itself,
+so they were not run for either design.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` wrote 27 Liberty models for each design, one for each mode
+and corner, and ``make views-check`` passed on both. Optimism and
+pessimism are the model's slack less flat timing's, with the chip's derates
+applied to the model, in ns:
+
+=================================================== ================ ==================
+check, 3 modes x 3 corners                          ``pinega_hec``   ``pinega_hec_eco``
+=================================================== ================ ==================
+worst optimism (limit +0.010)                       +0.003           +0.003
+worst pessimism: reset, residual, packet            0.000, 0.000,    0.000, 0.000,
+                                                    0.001            0.001
+worst pessimism: register, scan                     0.002, 0.003     0.002, 0.003
+pessimism above 0.3 ns                              none             none
+insertion, earliest and latest (limit 0.020)        within 0.001     within 0.001
+views' SDC, each clock (limit 0.005)                within 0.0019    within 0.0040
+SPEF (3 corners) and abstract                       pass             pass
+=================================================== ================ ==================
+
+Each check was seen to fail on a bad input. Release 1.0's way of writing
+the model (``tests/faults/views_release10_model.patch``) failed the
+one-sided check at the slow corner in func::
+
+    MODEL FAIL func slow_1p08V_125C: 223 ports, 440 checks, worst optimism +1.799 ns (rst_n setup), insertion core_clk -0.075/-0.075, reg_clk -0.061/-0.061 ns, 327 problems
+
+and the views' SDC with the input budget of ``res0_valid`` removed
+(``tests/faults/views_drop_budget.py``) failed the SDC check::
+
+    SDC FAIL func slow_1p08V_125C: 19469 ends, worst slack less sign-off's: ... setup all +0.1206 ... 13 problems
+
+Both are faults of the frozen configuration that run in release runs.
+``make model-check-test`` repeats the first on recorded reports in CI.
+
+Not checked: no chip-level run has read the views, and the gate
+simulation of the patterns has no SDF.
+
+Release 1.0
+-----------
 
 The release rests on three kinds of runs: a ``make signoff`` from a clean
 checkout, which builds the frozen design, the kit copy and the ECO and signs
@@ -7,7 +139,7 @@ off both; a ``signoff run ... --release`` of each configuration; and the
 checks of the hand-off views of both designs.
 
 Confirming run
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff`` on a clean checkout of commit 446254c rebuilt the frozen
 design (38 minutes to GDS), then ran its sign-off beside the kit update and
@@ -31,7 +163,7 @@ The record of the main figures passed at both levels (19 of 19), so every
 figure equals the recorded runs in ``runs/signoff.csv``.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/pinega_hec.toml --release`` and
 ``signoff run signoff/pinega_hec_eco.toml --release`` were run with the
@@ -48,7 +180,7 @@ DRC rules are left out of a release run of a design this size by the
 command itself, so they were not run for either design.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` wrote both view sets, and ``make views-check`` passed on
 both::

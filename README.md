@@ -18,23 +18,33 @@ review in [doc/design_review.rst](doc/design_review.rst) and the release
 notes in [doc/release.rst](doc/release.rst). The runs of the flow and the
 ECO are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** `make signoff` on a clean checkout of commit 446254c
-built the frozen design, the kit copy and the ECO, and gave SIGNOFF PASS for
-`pinega_hec` on the installed kit (31 checks) and for `pinega_hec_eco` on the
-updated kit (32 checks, the frozen comparison among them), with the record of
-the main figures at both levels. The project's own checks passed on both
-designs, and so did the checks of both view sets. `signoff run --release`
-passed on both configurations (runs/release.rst). Nothing stands in
-`signoff/pending`. Release 1.0 is described in doc/release.rst.
+**Sign-off.** Release 1.1 adds a capture mode, timing models for each
+mode and corner, a chain description and stuck-at patterns to both designs.
+`make signoff` on a clean checkout of commit a339c6d built the frozen
+design, the kit copy and the ECO, and gave SIGNOFF PASS for `pinega_hec` on
+the installed kit (31 checks) and for `pinega_hec_eco` on the updated kit
+(32 checks), each in the modes func, shift and capture. The project's own
+checks, the views checks, the pattern simulation and the planted faults
+passed on both designs. The stuck-at test coverage of 93.58% misses its 95%
+target on both, which is the one failure of that run and is listed below.
+`signoff run --release` passed on the ECO's configuration of a339c6d. The
+frozen configuration's release run on a339c6d failed on one of its new
+views faults, whose copy of the project lacked the sign-off run. Commit
+c206b0d moves the views checks onto a copy of the run kept beside the
+views, and the frozen configuration of c206b0d passed `--release` on the
+same build (runs/release.rst).
+Nothing stands in `signoff/pending`. The releases are described in
+doc/release.rst.
 
 ## Targets and results
 
 The frozen design is timed on the installed kit and the ECO on the updated
-kit copy. Every figure comes from that `make signoff`
-run on commit 446254c, whose figures equal those recorded in
+kit copy. Every figure comes from that `make signoff` run on commit
+a339c6d, whose sign-off figures equal those recorded in
 [runs/signoff.csv](runs/signoff.csv), except the latency, which
-`make latency` measures on the RTL. The ECO's record is
-[runs/eco.rst](runs/eco.rst).
+`make latency` measures on the RTL. The frozen design's routed DEF is the
+same file as release 1.0's. The ECO's record is [runs/eco.rst](runs/eco.rst)
+and the patterns' record [runs/atpg.rst](runs/atpg.rst).
 
 | target | limit | `pinega_hec`, installed kit | `pinega_hec_eco`, updated kit | status |
 |---|---|---|---|---|
@@ -47,39 +57,53 @@ run on commit 446254c, whose figures equal those recorded in
 | four-state reset run, control outputs known | no unknown | none unknown on the RTL and the routed netlist | none unknown on the ECO netlist | met |
 | code tables under a core reset (R13) | inputs change only at clock edges | no asynchronous reset ahead of either table in the routed netlist; none between edges in simulation | none in the ECO netlist | met |
 | register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | met |
-| scan shift through all eight chains | every chain | 8 of 8 on the routed netlist | 8 of 8 on the ECO netlist | met |
-| setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | +0.366 / +1.374 / +1.899 ns | met |
-| hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.196 / +0.109 / +0.038 ns | met |
-| setup slack, shift, slow | at least 0 | +3.861 ns | +4.388 ns | met |
+| setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | +0.369 / +1.375 / +1.900 ns | met |
+| hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | met |
+| setup slack, shift, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
+| hold slack, shift, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.210 / +0.113 / +0.050 ns | met |
+| setup slack, capture, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
+| hold slack, capture, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | met |
 | port skew against the mean arrival | 300 ps | 162 ps | 156 ps | met |
-| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.946 / 1.235 / 0.833 ns | recorded |
-| reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.550 / 0.345 / 0.228 ns | recorded |
+| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.947 / 1.235 / 0.834 ns | recorded |
+| reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.549 / 0.345 / 0.228 ns | recorded |
 | starting utilization | 52%, within 1 point (`make check-floorplan`) | 51.9% at the floorplan, 54.2% routed | floorplan kept | met |
 | die area, 3:2 | `die_area_um2` at most 2,600,000 | 2,560,335 um2 (1,959.72 x 1,306.48 um) | unchanged | met |
-| placed cells | about 32,000 | 32,378 | 32,384 | met |
+| placed cells | about 32,000 | 32,378 | 32,390 | met |
 | static IR drop per rail | 3% | 0.103% (1.24 mV) | 0.101% (1.21 mV) | met |
 | power, workload | none | 60.1 mW | 60.8 mW | recorded |
 | routing checker, DRC | no marker | 0, 0 | 0, 0 | met |
 | LVS | clean | clean | clean | met |
 | equivalence, crossings, structure, electrical, antennas | pass | pass | pass | met |
+| frozen routed DEF (R20) | equal to release 1.0's | equal, SHA-256 609f889e (`make frozen-def`) | | met |
 | withdrawn cells in the netlist | none (kit update) | 3,769 `sg13g2_buf_1`, 2,608 `sg13g2_inv_1` | 0 | met |
 | macros, pins and outline | unchanged (kit update) | | unchanged (`make eco-check`, sign-off `frozen`) | met |
-| kept cells moved | at most 5% (kit update) | | 0 of 26,007 (0.00%) | met |
-| cells added, resized and moved by the ECO | none | | 6,377 swapped, 2,070 of them moved, 2 buffers and 4 antenna diodes added, 9,180 nets rerouted | recorded |
+| kept standard cells moved | at most 5% (kit update) | | 0 of 26,001 (0.00%) | met |
+| cells added, resized and moved by the ECO | none | | 6,377 swapped (2,070 of them moved), 5 buffers (3 for shift hold) and 7 antenna diodes added, 9,221 nets rerouted | recorded |
 | hand-off SPEF against the sign-off extraction | equal, net by net | 3 of 3 corners | 3 of 3 corners | met |
 | LEF abstract against the routed database | outline, pins, obstructions | pass | pass | met |
-| Liberty models against flat timing | within the tolerance of doc/integration.rst | 3 of 3 corners | 3 of 3 corners | met |
+| Liberty models against flat timing, 3 modes x 3 corners (R18, R19) | at most 10 ps optimistic; insertion within 20 ps | +0.003 ns optimism at most, insertion within 0.001 ns | +0.003 ns, within 0.001 ns | met |
+| models' worst pessimism by port group: reset, residual, packet, register, scan | reported; above 0.3 ns explained | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.001, 0.002, 0.003 ns | met |
+| views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 1.9 ps | within 4.0 ps | met |
+| chain description and scan shift, all eight chains | cell order and resets as described | 8 of 8, both resets clear the listed cells | 8 of 8, same | met |
+| chain test (flush, pattern 0) | fault-simulated in shift | 35,602 faults detected | 35,602 | recorded |
+| stuck-at faults, collapsed: capture, redundant, tied, test_mode, macro, aborted | by class | 97,187, 1,201, 4,870, 32, 6,797, 2,312 of 148,001 | same of 148,001 | recorded |
+| stuck-at test coverage (fault coverage) | at least 95% | 93.58% (89.72%) | 93.58% (89.72%) | missed |
+| stuck-at patterns | | 2,574 | 2,559 | recorded |
+| patterns in the gate simulator | every unmasked bit | first 128, 548,137 bits, none differ | first 128, 547,881 bits, none differ | met |
+| planted detected faults seen by the pattern simulation | 20 of 20 | 20 of 20 | 20 of 20 | met |
 | record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | met |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its code sets, the RTL
 (frozen at 66049c0), the testbench with all twelve runs, coverage and
-mutants, the constraints of both modes, the flow from synthesis to GDS, the
-late kit update applied by script and carried through by ECO on the frozen
-database, both designs signed off from one clean `make signoff`, the release
-runs, and the hand-off views of both designs with their checks. Three
-mutants can survive and cannot change an output (tb/README.rst says why).
+mutants, the constraints of the three modes, the flow from synthesis to
+GDS, the late kit update applied by script and carried through by ECO on the
+frozen database with hold repaired in every mode, both designs signed off
+from one clean `make signoff`, the release runs, the hand-off views of both
+designs with one-sided model checks and SDC checks, the chain description,
+and the stuck-at patterns with their gate simulation. Three mutants can
+survive and cannot change an output (tb/README.rst says why).
 
 Open or limited:
 
@@ -91,32 +115,43 @@ Open or limited:
   change. The ECO's frozen comparison therefore starts from its swap stage,
   and the project's own `scripts/check_swap.py` holds that stage to the
   frozen database (runs/eco.rst).
-- The Liberty models promise up to 0.21 ns more hold slack at the block's
-  inputs than flat timing at the slow corner, within the derate allowance
-  of doc/integration.rst; the views' SDC is not compared with anything, and
-  no chip-level run has read the views.
-- There is no capture-mode constraint and no scan test pattern set.
+- Stuck-at test coverage is 93.58% on both designs against a 95% target
+  (`make atpg` fails on it). The largest classes left are 6,797 faults
+  blocked by the SRAMs, whose outputs read as unknown since no pattern
+  writes a word and reads it back, and 2,312 scan-enable faults that the
+  chain flush cannot settle. Read-back patterns over three pulses, with an
+  SRAM model in the generator, would reach most of the first class; a
+  test-mode bypass around each SRAM would too, but it is an RTL change
+  (runs/atpg.rst).
+- `make signoff` simulates the first 128 of about 2,570 patterns of each
+  design at gate level, without SDF.
+- The ECO's views SDC reads the function mode's fast-corner setup 4.0 ps
+  from sign-off against its 5 ps limit. No chip-level run has read the views.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every result
 and is the project's sign-off, and Yosys (with read_slang), OpenROAD,
-OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the
+OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with python-sat, a C++17
+compiler and GNU make, with the
 IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both sign-off configurations read, model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off |
+| `make ci` | the test command: both sign-off configurations read, model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, the pattern generator's self-test, the one-sided model check on recorded reports (release 1.0's model must fail), flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off |
 | `make place`, `make gds` | the flow into `build/flow`, through placement or to GDS |
 | `make kit-update` | the late kit release, applied to a copy of the kit under `build/kit_update` |
 | `make eco` | the ECO on the frozen routed database into `build/eco`, one saved database for each stage |
-| `make signoff` | a clean build of both designs to GDS, both sign-off runs, the project's own checks on both, the hand-off views and their checks |
-| `make frozen-checks`, `make eco-checks` | the own checks of each design: floorplan target, latency, table reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`) |
+| `make signoff` | a clean build of both designs to GDS, both sign-off runs, the project's own checks on both, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults |
+| `make frozen-checks`, `make eco-checks` | the own checks of each design: the frozen DEF against release 1.0's, floorplan target, latency, table reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`) |
 | `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
-| `make views` | GDS, LEF, Liberty per corner, SPEF, netlists and SDC of both designs under `build/views` |
-| `make views-check` | for each design: SPEF against the sign-off extraction, the abstract against the routed database, each corner's Liberty model against flat timing |
+| `make views` | GDS, LEF, a Liberty model for each mode and corner, SPEF, netlists, the SDC of each mode and the chain description of both designs under `build/views` |
+| `make views-check` | for each design: SPEF against the sign-off extraction, the abstract against the routed database, each mode's and corner's model against flat timing (one-sided), each mode's SDC against the sign-off run; tables in `build/views/NAME/check/summary.txt` |
+| `make atpg`, `make atpg-selftest` | stuck-at patterns and fault classes of both designs under `build/atpg`; the generator on a small netlist with known answers |
+| `make pattern-sim-NAME`, `make planted-NAME` | the patterns simulated on the routed netlist; twenty detected faults planted in copies of it |
+| `make chains-NAME` | the chain description of a design from its routed database |
 | `make cases` | regenerates `tests/cases` from the model |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
