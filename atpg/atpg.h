@@ -173,7 +173,7 @@ struct Circuit {
 };
 
 // faults
-enum class FaultClass { Undetected, Chain, Capture, Redundant, Tied, TestMode, Macro, Aborted };
+enum class FaultClass { Undetected, Chain, Capture, Readback, Redundant, Tied, TestMode, Macro, Aborted };
 const char* className(FaultClass c);
 
 struct Fault {
@@ -194,11 +194,13 @@ struct FaultList {
 };
 
 // patterns
-enum class PatternKind { Flush, Capture, Reset };
+enum class PatternKind { Flush, Capture, Reset, Readback };
 
 struct Pattern {
     PatternKind kind = PatternKind::Capture;
     int pulse = 0;                 // 0 core_clk or rst_n, 1 reg_clk or reg_rst_n
+    int pulses = 1;                // core_clk pulses of a read-back pattern
+    uint32_t macros = 0;           // its targets, bits of the macro list
     std::vector<uint8_t> load;     // per flop
     std::vector<uint8_t> force;    // per circuit.dataInputs
 };
@@ -210,6 +212,8 @@ struct Options {
     int idleBlocks = 12;
     int satRounds = 8;
     int satBatch = 4000;
+    int readbackRounds = 3;
+    int readbackBatches = 1000;
     int conflictBudget = 20000;
     std::string python = "python3";
     std::string solver;

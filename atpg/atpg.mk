@@ -32,13 +32,23 @@ $(ATPG_DESIGNS:%=atpg-%): atpg-%: $(ATPG)/bin/atpg
 	@grep -v '^\[' $(ATPG)/$*/atpg.log | tail -n 12
 	@tail -n 1 $(ATPG)/$*/report.txt | grep -q '^ATPG PASS'
 
-# the small netlist of tests/atpg against its written answers
+# the small netlists of tests/atpg against their written answers
 ATPG_TEST := $(ATPG)/selftest
+ATPG_TEST_LIBERTY = $(call ATPG_LIBERTY,$(FLOW_HOME)/platforms/ihp-sg13g2)
+ATPG_TEST_SRAM = --macro-liberty $(ATPG_SRAM_LIB)/RM_IHPSG13_$(1)_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
+# Both runs are checked before the target fails, so that one report shows
+# every answer that differs.
 atpg-selftest: $(ATPG)/bin/atpg
-	@rm -rf $(ATPG_TEST) && mkdir -p $(ATPG_TEST)
-	@$(ATPG)/bin/atpg --netlist tests/atpg/small.v --liberty $(call ATPG_LIBERTY,$(FLOW_HOME)/platforms/ihp-sg13g2) \
-		--macro-liberty $(ATPG_SRAM_LIB)/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	@rm -rf $(ATPG_TEST) && mkdir -p $(ATPG_TEST)/small $(ATPG_TEST)/readback
+	@$(ATPG)/bin/atpg --netlist tests/atpg/small.v --liberty $(ATPG_TEST_LIBERTY) $(call ATPG_TEST_SRAM,1P) \
 		--chains tests/atpg/small_chains.json --solver atpg/solve.py --python $(PYTHON) \
-		--threads 2 --out $(ATPG_TEST) > $(ATPG_TEST)/atpg.log 2>&1 || true
-	@$(PYTHON) tests/atpg/check_answers.py tests/atpg/answers.txt $(ATPG_TEST)
+		--threads 2 --out $(ATPG_TEST)/small > $(ATPG_TEST)/small/atpg.log 2>&1 || true
+	@$(ATPG)/bin/atpg --netlist tests/atpg/readback.v --liberty $(ATPG_TEST_LIBERTY) \
+		$(call ATPG_TEST_SRAM,2P) $(call ATPG_TEST_SRAM,1P) \
+		--chains tests/atpg/readback_chains.json --solver atpg/solve.py --python $(PYTHON) \
+		--threads 2 --out $(ATPG_TEST)/readback > $(ATPG_TEST)/readback/atpg.log 2>&1 || true
+	@status=0; \
+	$(PYTHON) tests/atpg/check_answers.py tests/atpg/answers.txt $(ATPG_TEST)/small || status=1; \
+	$(PYTHON) tests/atpg/check_answers.py tests/atpg/readback_answers.txt $(ATPG_TEST)/readback || status=1; \
+	exit $$status

@@ -19,6 +19,7 @@ struct Problem {
     std::vector<int> reportFlop, reportPort;
     int choice = 0;            // index into report of the pulse choice, or -1
     bool trivial = false;      // no observation point: unsatisfiable without a solver
+    std::vector<int> phases;   // preferred literals, a hint to the solver only
 };
 
 Problem buildProblem(const Circuit& circuit, const Fault& fault, Query query);

@@ -8,6 +8,7 @@ const char* className(FaultClass c) {
     case FaultClass::Undetected: return "undetected";
     case FaultClass::Chain: return "chain";
     case FaultClass::Capture: return "capture";
+    case FaultClass::Readback: return "readback";
     case FaultClass::Redundant: return "redundant";
     case FaultClass::Tied: return "tied";
     case FaultClass::TestMode: return "test_mode";

@@ -3,6 +3,8 @@
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
+#include <functional>
+#include <set>
 #include <fstream>
 #include <iostream>
 #include <sstream>
@@ -10,6 +12,7 @@
 
 #include "atpg.h"
 #include "cnf.h"
+#include "readback.h"
 #include "simulate.h"
 
 namespace {
@@ -52,6 +55,8 @@ Arguments parse(int argc, char** argv) {
         else if (key == "--seed") a.options.seed = std::stoull(value());
         else if (key == "--random-blocks") a.options.randomBlocks = std::stoi(value());
         else if (key == "--conflicts") a.options.conflictBudget = std::stoi(value());
+        else if (key == "--readback-rounds") a.options.readbackRounds = std::stoi(value());
+        else if (key == "--readback-batches") a.options.readbackBatches = std::stoi(value());
         else if (key == "--python") a.options.python = value();
         else if (key == "--solver") a.options.solver = value();
         else throw Failure("unknown option " + key);
@@ -114,6 +119,9 @@ public:
 
         compact();
         log("compaction done");
+
+        readback();
+        log("read-back patterns done");
         seconds_ = std::chrono::duration<double>(Clock::now() - start).count();
         write();
     }
@@ -128,6 +136,15 @@ private:
     std::vector<FaultClass> classes_;
     std::vector<int> firstPattern_;
     std::vector<Pattern> patterns_;   // capture and reset, numbered from 1 in the file
+    std::vector<Pattern> readbacks_;  // numbered after them
+    std::vector<MacroInfo> macros_;
+    struct MacroReach {
+        uint32_t macros = 0;
+        int role = 4;   // clock, enable, address, mask, data
+    };
+    std::vector<std::string> contradictions_;   // proven faults that read-back patterns detect
+    std::vector<uint32_t> siblings_;            // per macro
+    std::unique_ptr<SequenceSimulator> sequencer_;
     std::vector<uint8_t> flushValues_;
     std::vector<char> shiftVisible_;
     std::vector<std::string> notes_;
@@ -138,7 +155,7 @@ private:
     void log(const std::string& message) {
         double t = std::chrono::duration<double>(Clock::now() - begun_).count();
         size_t detected = 0;
-        for (auto c : classes_) detected += c == FaultClass::Chain || c == FaultClass::Capture;
+        for (auto c : classes_) detected += c == FaultClass::Chain || c == FaultClass::Capture || c == FaultClass::Readback;
         std::fprintf(stderr, "[%7.1f s] %s, %zu of %zu detected, %zu patterns\n", t, message.c_str(), detected,
                      classes_.size(), patterns_.size() + 1);
     }
@@ -200,7 +217,7 @@ private:
             open.push_back(faults_[i]);
             index.push_back(static_cast<int>(i));
         }
-        FlushResult result = simulateFlush(circuit_, open, flushValues_, args_.options.threads);
+        FlushResult result = simulateFlush(circuit_, open, flushValues_, flushValues_, args_.options.threads);
         if (!result.goodMismatch.empty())
             throw Failure("the chain flush fails in the good machine: " + result.goodMismatch +
                           "; the chain description does not match the netlist");
@@ -345,9 +362,13 @@ private:
         int choice = -1;
     };
 
-    // writes one file of problems per thread and runs the solver on each
     std::vector<Answer> solve(const std::vector<int>& targets, Query query) {
-        std::vector<Answer> answers(targets.size());
+        return solveProblems(targets.size(), [&](size_t k) { return buildProblem(circuit_, faults_[targets[k]], query); });
+    }
+
+    // writes one file of problems per thread and runs the solver on each
+    std::vector<Answer> solveProblems(size_t count, const std::function<Problem(size_t)>& build) {
+        std::vector<Answer> answers(count);
         int threads = args_.options.threads;
         std::string work = args_.out + "/sat";
         std::system(("mkdir -p " + work).c_str());
@@ -363,8 +384,8 @@ private:
                     return;
                 }
                 int written = 0;
-                for (size_t k = t; k < targets.size(); k += threads) {
-                    Problem problem = buildProblem(circuit_, faults_[targets[k]], query);
+                for (size_t k = t; k < count; k += threads) {
+                    Problem problem = build(k);
                     Answer& answer = answers[k];
                     answer.reportFlop = problem.reportFlop;
                     answer.reportPort = problem.reportPort;
@@ -376,6 +397,11 @@ private:
                     std::fprintf(file, "p %zu %d\n", k, problem.variables);
                     for (auto& clause : problem.clauses) {
                         for (size_t j = 0; j < clause.size(); ++j) std::fprintf(file, j ? " %d" : "%d", clause[j]);
+                        std::fputc('\n', file);
+                    }
+                    if (!problem.phases.empty()) {
+                        std::fputs("h", file);
+                        for (int v : problem.phases) std::fprintf(file, " %d", v);
                         std::fputc('\n', file);
                     }
                     std::fputs("r", file);
@@ -596,6 +622,378 @@ private:
         counters_["capture detections lost in compaction"] = static_cast<int>(lost);
     }
 
+    static Sequence sequenceOf(const Pattern& pattern) {
+        Sequence sequence;
+        sequence.load = pattern.load;
+        sequence.force = pattern.force;
+        sequence.pulses = pattern.pulses;
+        return sequence;
+    }
+
+    // read-back patterns in order with fault dropping; the count of first detections of each
+    // Only the faults that reach the target macro, or no macro at all, are
+    // simulated with a pattern, unless every fault is asked for.
+    std::vector<int> simulateReadback(const std::vector<Pattern>& patterns, std::vector<int>& open, int base,
+                                      FaultClass detected, const std::vector<MacroReach>* reach = nullptr) {
+        std::vector<int> credit(patterns.size(), 0);
+        for (size_t k = 0; k < patterns.size() && !open.empty(); ++k) {
+            Sequence sequence = sequenceOf(patterns[k]);
+            std::vector<int> chosen;
+            uint32_t near = 0;
+            for (size_t m = 0; reach && m < macros_.size(); ++m)
+                if (patterns[k].macros >> m & 1) near |= siblings_[m];
+            for (int i : open)
+                if (!reach || !(*reach)[i].macros || ((*reach)[i].macros & near)) chosen.push_back(i);
+            std::vector<std::vector<const Fault*>> groups;
+            for (size_t start = 0; start < chosen.size(); start += 63) {
+                groups.emplace_back();
+                for (size_t i = start; i < std::min(chosen.size(), start + 63); ++i)
+                    groups.back().push_back(&faults_[chosen[i]]);
+            }
+            std::vector<uint64_t> seen(groups.size(), 0);
+            std::atomic<size_t> cursor{0};
+            auto worker = [&](int thread) {
+                for (size_t g = cursor++; g < groups.size(); g = cursor++) seen[g] = sequencer_->detect(sequence, groups[g], thread);
+            };
+            std::vector<std::thread> pool;
+            for (int thread = 0; thread < args_.options.threads; ++thread) pool.emplace_back(worker, thread);
+            for (auto& thread : pool) thread.join();
+            std::set<int> found;
+            for (size_t i = 0; i < chosen.size(); ++i) {
+                if (!(seen[i / 63] >> (i % 63) & 1)) continue;
+                found.insert(chosen[i]);
+                if (detected == FaultClass::Readback) {
+                    classes_[chosen[i]] = FaultClass::Readback;
+                    firstPattern_[chosen[i]] = base + static_cast<int>(k);
+                }
+                credit[k]++;
+            }
+            std::vector<int> still;
+            for (int i : open)
+                if (!found.count(i)) still.push_back(i);
+            open.swap(still);
+        }
+        return credit;
+    }
+
+    int readbackRound(const std::vector<ReadbackTarget>& targets, const std::vector<char>& pulse,
+                      const std::vector<MacroReach>& reach, std::vector<int>& open, const std::string& name) {
+        auto answers = solveProblems(targets.size(), [&](size_t k) {
+            return buildReadbackProblem(circuit_, macros_, pulse, targets[k]);
+        });
+        // Answers for macros that share no address logic go into one pattern
+        // where their assigned bits agree.
+        std::vector<Pattern> fresh;
+        std::vector<std::vector<int8_t>> cares;
+        int satisfiable = 0, unsatisfiable = 0, undecided = 0;
+        for (size_t k = 0; k < targets.size(); ++k) {
+            const Answer& answer = answers[k];
+            if (answer.status == 0) ++unsatisfiable;
+            if (answer.status < 0) ++undecided;
+            if (answer.status != 1) continue;
+            ++satisfiable;
+            std::vector<std::pair<int, int>> flopBits, portBits;
+            for (size_t r = 0; r < answer.values.size(); ++r) {
+                if (answer.reportFlop[r] >= 0) flopBits.push_back({answer.reportFlop[r], answer.values[r]});
+                if (answer.reportPort[r] >= 0) portBits.push_back({answer.reportPort[r], answer.values[r]});
+            }
+            uint32_t group = siblings_[targets[k].macro];
+            bool placed = false;
+            for (size_t p = 0; p < fresh.size() && !placed; ++p) {
+                if (fresh[p].macros & group) continue;
+                const auto& care = cares[p];
+                bool clash = false;
+                for (auto [f, v] : flopBits)
+                    if (care[f] >= 0 && care[f] != v) clash = true;
+                for (auto [port, v] : portBits) {
+                    int slot = portSlot(port);
+                    if (slot >= 0 && care[circuit_.flops.size() + slot] >= 0 && care[circuit_.flops.size() + slot] != v)
+                        clash = true;
+                }
+                if (clash) continue;
+                apply(fresh[p], cares[p], flopBits, portBits);
+                fresh[p].macros |= 1u << targets[k].macro;
+                placed = true;
+            }
+            if (!placed) {
+                fresh.push_back(randomPattern(PatternKind::Readback, 0));
+                fresh.back().pulses = 4;
+                fresh.back().macros = 1u << targets[k].macro;
+                cares.emplace_back(circuit_.flops.size() + circuit_.dataInputs.size(), -1);
+                apply(fresh.back(), cares.back(), flopBits, portBits);
+            }
+        }
+        log("read-back " + name + " solved");
+        int base = static_cast<int>(patterns_.size() + readbacks_.size()) + 1;
+        auto credit = simulateReadback(fresh, open, 1000000, FaultClass::Readback, &reach);
+        std::vector<int> number(fresh.size(), -1);
+        int gained = 0;
+        for (size_t k = 0; k < fresh.size(); ++k) {
+            gained += credit[k];
+            if (!credit[k]) continue;
+            number[k] = base++;
+            readbacks_.push_back(std::move(fresh[k]));
+        }
+        for (size_t i = 0; i < faults_.size(); ++i) {
+            int k = firstPattern_[i] - 1000000;
+            if (classes_[i] == FaultClass::Readback && k >= 0 && k < static_cast<int>(fresh.size()))
+                firstPattern_[i] = number[k];
+        }
+        std::string kind = targets[0].fault ? "read-back fault queries" : "read-back template queries";
+        counters_[kind] += static_cast<int>(targets.size());
+        counters_[kind + " satisfiable"] += satisfiable;
+        counters_[kind + " unsatisfiable"] += unsatisfiable;
+        counters_[kind + " undecided"] += undecided;
+        log("read-back " + name + ": " + std::to_string(satisfiable) + " of " + std::to_string(targets.size()) +
+            " satisfiable, " + std::to_string(gained) + " faults");
+        return gained;
+    }
+
+    // Patterns of up to four core_clk pulses: two writes of one macro to words
+    // that differ in one address bit, a read of the first, and the capture of
+    // its output. A fault counts only after simulation of the whole sequence.
+    void readback() {
+        macros_ = findMacros(circuit_);
+        if (macros_.empty()) return;
+        std::vector<char> pulse = pulseNets(circuit_, macros_);
+        sequencer_ = std::make_unique<SequenceSimulator>(circuit_, macros_);
+        sequencer_->reserve(args_.options.threads);
+        std::vector<int> open;
+        for (size_t i = 0; i < faults_.size(); ++i)
+            if ((classes_[i] == FaultClass::Macro || classes_[i] == FaultClass::Aborted) && !shiftVisible_[i])
+                open.push_back(static_cast<int>(i));
+        counters_["read-back candidates"] = static_cast<int>(open.size());
+        std::vector<MacroReach> reach = macroReach(macros_);
+
+        // macros that share address logic, such as the two halves of the packet buffer, are written together
+        siblings_.assign(macros_.size(), 0);
+        for (size_t m = 0; m < macros_.size(); ++m) siblings_[m] = 1u << m;
+        for (const MacroReach& r : reach)
+            if (r.role == 2 && (r.macros & (r.macros - 1)))
+                for (size_t m = 0; m < macros_.size(); ++m)
+                    if (r.macros >> m & 1) siblings_[m] |= r.macros;
+
+        // templates: each macro, each address bit and value
+        int idle = 0;
+        for (int round = 0; round < args_.options.readbackRounds && idle < 2 && !open.empty(); ++round) {
+            std::vector<ReadbackTarget> targets;
+            for (size_t m = 0; m < macros_.size(); ++m)
+                for (size_t bit = 0; bit < macros_[m].port[0].address.size(); ++bit)
+                    for (int value = 0; value < 2; ++value)
+                        targets.push_back({static_cast<int>(m), static_cast<int>(bit), value, random_.next()});
+            int gained = readbackRound(targets, pulse, reach, open, "template round " + std::to_string(round + 1));
+            idle = gained < 20 ? idle + 1 : 0;
+        }
+
+        // Faults left in the address logic get a problem each, taken from
+        // the macros in turn so that patterns of unrelated macros can merge.
+        std::vector<char> tried(faults_.size(), 0);
+        for (int batch = 1; batch <= args_.options.readbackBatches; ++batch) {
+            std::vector<std::vector<int>> queues(macros_.size());
+            for (int i : open)
+                if (classes_[i] == FaultClass::Macro && reach[i].role == 2 && reach[i].macros && !tried[i])
+                    queues[__builtin_ctz(reach[i].macros)].push_back(i);
+            std::vector<ReadbackTarget> targets;
+            for (size_t depth = 0; static_cast<int>(targets.size()) < args_.options.satBatch / 4; ++depth) {
+                bool any = false;
+                for (size_t m = 0; m < queues.size() && static_cast<int>(targets.size()) < args_.options.satBatch / 4; ++m) {
+                    if (depth >= queues[m].size()) continue;
+                    int i = queues[m][depth];
+                    tried[i] = 1;
+                    targets.push_back({static_cast<int>(m), 0, 0, random_.next(), &faults_[i]});
+                    any = true;
+                }
+                if (!any) break;
+            }
+            if (targets.empty()) break;
+            readbackRound(targets, pulse, reach, open, "address batch " + std::to_string(batch));
+        }
+        for (const Pattern& p : readbacks_)
+            for (size_t m = 0; m < macros_.size(); ++m)
+                if (p.macros >> m & 1) counters_["read-back patterns, " + macros_[m].name]++;
+
+        // The macro model must never see a fault proven untestable on the capture frame.
+        std::vector<int> proven;
+        for (size_t i = 0; i < faults_.size(); ++i)
+            if (classes_[i] == FaultClass::Redundant || classes_[i] == FaultClass::TestMode)
+                proven.push_back(static_cast<int>(i));
+        std::vector<int> checked = proven;
+        simulateReadback(readbacks_, proven, 0, FaultClass::Undetected);
+        std::set<int> left(proven.begin(), proven.end());
+        for (int i : checked)
+            if (!left.count(i))
+                contradictions_.push_back(faults_[i].label + " sa" + std::to_string(faults_[i].value) + " " +
+                                          className(classes_[i]));
+        counters_["proven faults checked against the read-back patterns"] = static_cast<int>(checked.size());
+    }
+
+    // The macros a fault can reach combinationally, through their inputs or
+    // from their outputs, and the strongest pin role it reaches: a fault on a
+    // pin takes that pin's role, one ahead of the macros the strongest role it
+    // reaches, and one behind them only counts as data.
+    std::vector<MacroReach> macroReach(const std::vector<MacroInfo>& macros) const {
+        std::map<int, int> byElement;
+        for (size_t m = 0; m < macros.size(); ++m) byElement[macros[m].element] = static_cast<int>(m);
+        const MacroPin rank[] = {MacroPin::Clock, MacroPin::Enable, MacroPin::Address, MacroPin::Mask, MacroPin::Data};
+        auto roleOf = [&](MacroPin kind) {
+            for (int r = 0; r < 5; ++r)
+                if (rank[r] == kind) return r;
+            return 4;
+        };
+        // nets behind each macro's outputs
+        std::vector<uint32_t> behind(circuit_.nets.size(), 0);
+        for (size_t m = 0; m < macros.size(); ++m) {
+            std::vector<int> stack;
+            for (int net : circuit_.elements[macros[m].element].out)
+                if (net >= 0) stack.push_back(net);
+            while (!stack.empty()) {
+                int net = stack.back();
+                stack.pop_back();
+                if (behind[net] >> m & 1) continue;
+                behind[net] |= 1u << m;
+                for (const Load& load : circuit_.nets[net].loads)
+                    if (load.element >= 0 && circuit_.elements[load.element].kind == Kind::Gate &&
+                        circuit_.elements[load.element].out[0] >= 0)
+                        stack.push_back(circuit_.elements[load.element].out[0]);
+            }
+        }
+        std::vector<MacroReach> reach(faults_.size());
+        std::vector<int> seen(circuit_.nets.size(), -1);
+        for (size_t i = 0; i < faults_.size(); ++i) {
+            const Fault& fault = faults_[i];
+            MacroReach& r = reach[i];
+            int site = fault.port >= 0 ? circuit_.ports[fault.port].net : fault.net;
+            if (fault.element >= 0 && byElement.count(fault.element)) {
+                int m = byElement[fault.element];
+                r.macros |= 1u << m;
+                r.role = roleOf(macros[m].pinKind[fault.pin]);
+                continue;
+            }
+            if (fault.element >= 0) {
+                const Element& element = circuit_.elements[fault.element];
+                site = element.in[fault.pin];
+                if (site >= 0) r.macros |= behind[site];
+            } else if (site >= 0) {
+                r.macros |= behind[site];
+            }
+            std::vector<int> stack;
+            if (fault.element >= 0) {
+                const Element& element = circuit_.elements[fault.element];
+                if (element.kind == Kind::Gate && element.out[0] >= 0) stack.push_back(element.out[0]);
+            } else if (site >= 0) {
+                stack.push_back(site);
+            }
+            while (!stack.empty()) {
+                int net = stack.back();
+                stack.pop_back();
+                if (seen[net] == static_cast<int>(i)) continue;
+                seen[net] = static_cast<int>(i);
+                for (const Load& load : circuit_.nets[net].loads) {
+                    if (load.element < 0) continue;
+                    const Element& element = circuit_.elements[load.element];
+                    if (element.kind == Kind::Gate && element.out[0] >= 0) {
+                        stack.push_back(element.out[0]);
+                    } else if (byElement.count(load.element)) {
+                        int m = byElement[load.element];
+                        r.macros |= 1u << m;
+                        r.role = std::min(r.role, roleOf(macros[m].pinKind[load.pin]));
+                    }
+                }
+            }
+        }
+        return reach;
+    }
+
+    // Aborted faults on a flop's scan enable, by what keeps the flush from
+    // seeing the flop take D while shifting.
+    std::vector<std::pair<std::string, int>> scanEnableSplit() const {
+        std::vector<char> crossing = crossClockFlops(circuit_);
+        std::vector<std::pair<std::string, int>> split{
+            {"stuck at 0, D is the scan data net", 0},        {"stuck at 0, D from the other clock", 0},
+            {"stuck at 0, D from a macro output", 0},          {"stuck at 0, D from later cells of its chain", 0},
+            {"stuck at 0, other", 0},                          {"stuck at 1", 0},
+            {"scan enable tree", 0}};
+        for (size_t i = 0; i < faults_.size(); ++i) {
+            if (classes_[i] != FaultClass::Aborted) continue;
+            const Fault& fault = faults_[i];
+            if (fault.element < 0 || circuit_.elements[fault.element].kind != Kind::Flop ||
+                fault.pin != circuit_.elements[fault.element].cell->scanEnablePin) {
+                int net = fault.net >= 0 ? fault.net : fault.element >= 0 ? circuit_.elements[fault.element].out[0] : -1;
+                bool tree = false;
+                if (net >= 0)
+                    for (const Load& load : circuit_.nets[net].loads)
+                        if (load.element >= 0 && circuit_.elements[load.element].kind == Kind::Flop &&
+                            load.pin == circuit_.elements[load.element].cell->scanEnablePin)
+                            tree = true;
+                if (tree) split[6].second++;
+                continue;
+            }
+            if (fault.value == 1) {
+                split[5].second++;
+                continue;
+            }
+            const Element& element = circuit_.elements[fault.element];
+            const Cell& cell = *element.cell;
+            int f = circuit_.flopOf[fault.element];
+            int data = -1;
+            for (const Step& step : cell.nextState)
+                if (step.op == Op::Input && step.input != cell.clockPin && step.input != cell.scanDataPin &&
+                    step.input != cell.scanEnablePin)
+                    data = step.input;
+            if (data >= 0 && element.in[data] == element.in[cell.scanDataPin]) {
+                split[0].second++;
+                continue;
+            }
+            if (crossing[f]) {
+                split[1].second++;
+                continue;
+            }
+            bool macro = false, later = false;
+            std::vector<int> stack{data >= 0 ? element.in[data] : -1};
+            std::set<int> seen;
+            while (!stack.empty()) {
+                int net = stack.back();
+                stack.pop_back();
+                if (net < 0 || !seen.insert(net).second) continue;
+                int driver = circuit_.nets[net].driver;
+                if (driver < 0) continue;
+                const Element& source = circuit_.elements[driver];
+                if (source.kind == Kind::Gate) {
+                    for (int input : source.in) stack.push_back(input);
+                } else if (source.kind == Kind::Macro) {
+                    macro = true;
+                } else if (source.kind == Kind::Flop) {
+                    int g = circuit_.flopOf[driver];
+                    if (circuit_.chainOf[g] == circuit_.chainOf[f] && circuit_.positionOf[g] > circuit_.positionOf[f])
+                        later = true;
+                }
+            }
+            split[macro ? 2 : later ? 3 : 4].second++;
+        }
+        return split;
+    }
+
+    // the macro class by role and by macro
+    std::vector<std::pair<std::string, int>> macroSplit() const {
+        std::vector<MacroInfo> macros = macros_.empty() ? findMacros(circuit_) : macros_;
+        std::vector<MacroReach> reach = macroReach(macros);
+        const char* names[] = {"clock", "enable", "address", "mask", "data"};
+        std::vector<std::pair<std::string, int>> split;
+        for (int r = 0; r < 5; ++r) split.push_back({std::string("by role, ") + names[r], 0});
+        for (auto& macro : macros) split.push_back({"by macro, " + macro.name, 0});
+        split.push_back({"by macro, more than one", 0});
+        split.push_back({"by macro, none", 0});
+        for (size_t i = 0; i < faults_.size(); ++i) {
+            if (classes_[i] != FaultClass::Macro) continue;
+            split[reach[i].role].second++;
+            uint32_t m = reach[i].macros;
+            if (m == 0) split[5 + macros.size() + 1].second++;
+            else if (m & (m - 1)) split[5 + macros.size()].second++;
+            else split[5 + __builtin_ctz(m)].second++;
+        }
+        return split;
+    }
+
     std::string bits(const std::vector<Word>& state, const Chain& chain, bool known) const {
         std::string text;
         for (int f : chain.flops) {
@@ -614,9 +1012,10 @@ private:
         std::ofstream out(directory + "/patterns.txt");
         if (!out) throw Failure("cannot write " + directory + "/patterns.txt");
         out << "# written by atpg/main.cpp (make atpg-" << circuit_.design << ") from " << args_.netlist << "\n";
-        out << "format pinega_hec patterns 1\n";
+        out << "format pinega_hec patterns 2\n";
         out << "design " << circuit_.design << "\n";
         for (auto& chain : circuit_.chains) out << "chain " << chain.index << " " << chain.flops.size() << "\n";
+        out << "scan_in capture " << kScanInCapture << "\n";
 
         out << "pattern 0 flush\n";
         for (auto& chain : circuit_.chains) {
@@ -624,10 +1023,12 @@ private:
             for (int f : chain.flops) text += flushValues_[f] ? '1' : '0';
             out << "load " << chain.index << " " << text << "\n";
         }
-        for (auto& chain : circuit_.chains) {
-            std::string text;
-            for (int f : chain.flops) text += flushValues_[f] ? '1' : '0';
-            out << "unload " << chain.index << " " << text << "\n";
+        for (const char* what : {"fill", "unload"}) {
+            for (auto& chain : circuit_.chains) {
+                std::string text;
+                for (int f : chain.flops) text += flushValues_[f] ? '1' : '0';
+                out << what << " " << chain.index << " " << text << "\n";
+            }
         }
         out << "end\n";
 
@@ -660,6 +1061,31 @@ private:
             }
             start = end;
         }
+        for (size_t k = 0; k < readbacks_.size(); ++k) {
+            const Pattern& p = readbacks_[k];
+            out << "pattern " << patterns_.size() + k + 1 << " readback";
+            for (size_t m = 0; m < macros_.size(); ++m)
+                if (p.macros >> m & 1) out << " " << macros_[m].name;
+            out << "\n";
+            for (auto& chain : circuit_.chains) {
+                std::string text;
+                for (int f : chain.flops) text += p.load[f] ? '1' : '0';
+                out << "load " << chain.index << " " << text << "\n";
+            }
+            for (size_t i = 0; i < circuit_.dataInputs.size(); ++i)
+                out << "force " << circuit_.ports[circuit_.dataInputs[i]].name << " " << int(p.force[i]) << "\n";
+            for (int pulse = 0; pulse < p.pulses; ++pulse) out << "pulse core_clk\n";
+            std::vector<uint8_t> after = sequencer_->good(sequenceOf(p), 0);
+            for (auto& chain : circuit_.chains) {
+                std::string text;
+                for (int f : chain.flops) {
+                    bool inverted = circuit_.elements[circuit_.flops[f]].cell->outputInverted;
+                    text += after[f] == 2 ? 'X' : ((after[f] == 1) != inverted) ? '1' : '0';
+                }
+                out << "unload " << chain.index << " " << text << "\n";
+            }
+            out << "end\n";
+        }
         out.close();
 
         std::ofstream faultsFile(directory + "/faults.txt");
@@ -668,14 +1094,15 @@ private:
             count[classes_[i]]++;
             faultsFile << i << " " << faults_[i].label << " sa" << faults_[i].value << " " << className(classes_[i])
                        << " ";
-            if (classes_[i] == FaultClass::Chain || classes_[i] == FaultClass::Capture) faultsFile << firstPattern_[i];
+            if (classes_[i] == FaultClass::Chain || classes_[i] == FaultClass::Capture || classes_[i] == FaultClass::Readback)
+                faultsFile << firstPattern_[i];
             else faultsFile << "-";
             faultsFile << "\n";
         }
         faultsFile.close();
 
         size_t total = faults_.size();
-        int detected = count[FaultClass::Chain] + count[FaultClass::Capture];
+        int detected = count[FaultClass::Chain] + count[FaultClass::Capture] + count[FaultClass::Readback];
         int untestable = count[FaultClass::Redundant] + count[FaultClass::Tied] + count[FaultClass::TestMode];
         double testCoverage = 100.0 * detected / std::max<size_t>(1, total - untestable);
         std::ofstream report(directory + "/report.txt");
@@ -689,13 +1116,16 @@ private:
         report << "unconnected pins left out " << list_.openPins << "\n";
         for (auto& [kind, number] : circuit_.excluded) report << "excluded " << kind << " " << number << "\n";
         for (auto& [kind, number] : circuit_.excludedFaults) report << "excluded faults " << kind << " " << number << "\n";
-        const FaultClass order[] = {FaultClass::Chain, FaultClass::Capture, FaultClass::Redundant, FaultClass::Tied,
+        const FaultClass order[] = {FaultClass::Chain, FaultClass::Capture, FaultClass::Readback, FaultClass::Redundant, FaultClass::Tied,
                                     FaultClass::TestMode, FaultClass::Macro, FaultClass::Aborted};
         for (FaultClass c : order)
             report << "class " << className(c) << " " << count[c] << " " << percent(count[c], total) << "\n";
         for (auto& [name, value] : counters_) report << "count " << name << " " << value << "\n";
+        for (auto& [kind, number] : scanEnableSplit()) report << "aborted on scan enable, " << kind << " " << number << "\n";
         for (auto& note : notes_) report << "note " << note << "\n";
-        report << "patterns " << patterns_.size() + 1 << " (1 flush, " << patterns_.size() << " capture and reset)\n";
+        for (auto& [kind, number] : macroSplit()) report << "macro class, " << kind << " " << number << "\n";
+        report << "patterns " << patterns_.size() + readbacks_.size() + 1 << " (1 flush, " << patterns_.size()
+               << " capture and reset, " << readbacks_.size() << " read-back)\n";
         report << "fault coverage " << percent(detected, total) << " (" << detected << " of " << total << ")\n";
         report << "test coverage " << percent(detected, total - untestable) << " (" << detected << " of "
                << total - untestable << ")\n";
@@ -705,8 +1135,13 @@ private:
                << "\n";
         char figure[32];
         std::snprintf(figure, sizeof figure, "%.2f%%", testCoverage);
-        report << (testCoverage >= 95.0 ? "ATPG PASS " : "ATPG FAIL ") << circuit_.design << " test coverage "
-               << figure << " against at least 95.00%\n";
+        for (auto& text : contradictions_) report << "contradiction " << text << " is detected by a read-back pattern\n";
+        if (!contradictions_.empty())
+            report << "ATPG FAIL " << circuit_.design << " " << contradictions_.size()
+                   << " faults proven untestable are detected by read-back patterns\n";
+        else
+            report << (testCoverage >= 95.0 ? "ATPG PASS " : "ATPG FAIL ") << circuit_.design << " test coverage "
+                   << figure << " against at least 95.00%\n";
         report.close();
         std::ifstream again(directory + "/report.txt");
         std::cout << again.rdbuf();

@@ -1,5 +1,7 @@
 #include "simulate.h"
 
+#include "readback.h"
+
 #include <algorithm>
 #include <atomic>
 #include <thread>
@@ -91,6 +93,38 @@ bool shiftSensitiveFault(const Circuit& circuit, const Fault& fault, const std::
     if (element.kind == Kind::ClockGate) return fault.pin == cell.clockPin || fault.pin == cell.testPin;
     if (element.kind == Kind::Gate) return element.out[0] >= 0 && sensitive[element.out[0]];
     return false;
+}
+
+std::vector<char> crossClockFlops(const Circuit& circuit) {
+    std::vector<char> crossing(circuit.flops.size(), 0);
+    std::vector<int> seen(circuit.nets.size(), -1);
+    for (size_t f = 0; f < circuit.flops.size(); ++f) {
+        const Element& element = circuit.elements[circuit.flops[f]];
+        const Cell& cell = *element.cell;
+        const std::string& clock = circuit.chains[circuit.chainOf[f]].clock;
+        std::vector<int> stack;
+        for (const Step& step : cell.nextState) {
+            int pin = step.input;
+            if (step.op != Op::Input || pin == cell.clockPin || pin == cell.scanDataPin || pin == cell.scanEnablePin) continue;
+            stack.push_back(element.in[pin]);
+        }
+        while (!stack.empty() && !crossing[f]) {
+            int net = stack.back();
+            stack.pop_back();
+            if (net < 0 || seen[net] == static_cast<int>(f)) continue;
+            seen[net] = static_cast<int>(f);
+            int driver = circuit.nets[net].driver;
+            if (driver < 0) continue;
+            const Element& source = circuit.elements[driver];
+            if (source.kind == Kind::Gate) {
+                for (int input : source.in) stack.push_back(input);
+            } else if (source.kind == Kind::Flop) {
+                int g = circuit.flopOf[driver];
+                if (circuit.chains[circuit.chainOf[g]].clock != clock) crossing[f] = 1;
+            }
+        }
+    }
+    return crossing;
 }
 
 struct Simulator::Workspace {
@@ -216,8 +250,7 @@ void Simulator::good(const std::vector<const Pattern*>& patterns, Block& block) 
     ports[circuit.portTestMode] = wordOf(1);
     ports[circuit.portCoreReset] = wordOf(1);
     ports[circuit.portRegReset] = wordOf(1);
-    // the protocol leaves scan_in free in capture
-    for (int p : circuit.scanInPorts) ports[p] = Word{};
+    for (int p : circuit.scanInPorts) ports[p] = wordOf(kScanInCapture);
     for (size_t i = 0; i < circuit.dataInputs.size(); ++i) {
         Word w;
         for (size_t lane = 0; lane < patterns.size(); ++lane) {
@@ -609,7 +642,8 @@ void traceGood(const Circuit& circuit, const std::vector<std::vector<Word>>& por
 // a group of up to 64 faulty machines, evaluated only where they differ from the trace
 class DifferenceMachine {
 public:
-    DifferenceMachine(const Circuit& circuit, const GoodTrace& trace) : circuit_(circuit), trace_(trace) {
+    DifferenceMachine(const Circuit& circuit, const GoodTrace& trace, const std::vector<char>& crossing)
+        : circuit_(circuit), trace_(trace), crossing_(crossing) {
         size_t nets = circuit.nets.size();
         stemZero_.assign(nets, 0);
         stemOne_.assign(nets, 0);
@@ -703,6 +737,7 @@ private:
     };
     const Circuit& circuit_;
     const GoodTrace& trace_;
+    const std::vector<char>& crossing_;
     std::vector<uint64_t> stemZero_, stemOne_;
     std::vector<int> stemNets_, branchStart_, branchElements_;
     std::vector<Branch> branches_;
@@ -917,6 +952,13 @@ private:
             for (int b = branchStart_[e]; b >= 0; b = branches_[b].nextIndex)
                 if (branches_[b].pin == cell.clockPin) clock1 = force(clock1, branches_[b].zeros, branches_[b].ones);
             Word next = flopNext(cell, pins_, clock0, clock1, flopNow(f));
+            // Both clocks pulse together while shifting and no hold is timed
+            // between them, so a D path from the other clock gives unknown.
+            if (crossing_[f] && cell.scanEnablePin >= 0) {
+                uint64_t lanes = ~pins_[cell.scanEnablePin].one & ~(clock0.one | clock1.zero);
+                next.one &= ~lanes;
+                next.zero &= ~lanes;
+            }
             if (!wordSame(next, goodState(t_ + 1, f))) {
                 state_[f] = next;
                 nextDiff.push_back(f);
@@ -943,14 +985,14 @@ private:
 }  // namespace
 
 FlushResult simulateFlush(const Circuit& circuit, const std::vector<Fault>& faults, const std::vector<uint8_t>& values,
-                          int threads) {
+                          const std::vector<uint8_t>& fill, int threads) {
     FlushResult result;
     result.detected.assign(faults.size(), 0);
     int length = 0;
     for (auto& chain : circuit.chains) length = std::max(length, static_cast<int>(chain.flops.size()));
     result.cycles = 2 * length;
 
-    // port values for every cycle: load, then unload with unknown data shifted in
+    // port values for every cycle: the load, then the unload with the fill shifted in
     std::vector<std::vector<Word>> portsAt(2 * length);
     std::vector<Word> base(circuit.ports.size(), wordOf(0));
     base[circuit.portScanEnable] = wordOf(1);
@@ -962,13 +1004,14 @@ FlushResult simulateFlush(const Circuit& circuit, const std::vector<Fault>& faul
         for (auto& chain : circuit.chains) {
             int port = circuit.portIndex(chain.scanIn);
             int size = static_cast<int>(chain.flops.size());
-            int k = t - (length - size);
-            Word w{};
-            if (t < length && k >= 0) {
+            int k = (t < length ? t : t - length) - (length - size);
+            const std::vector<uint8_t>& bits = t < length ? values : fill;
+            Word w = wordOf(0);
+            if (k >= 0) {
                 int cell = size - 1 - k;
                 bool parity = false;
                 for (int j = 0; j <= cell; ++j) parity ^= chain.inverted[j];
-                w = wordOf(values[chain.flops[cell]] ^ parity);
+                w = wordOf(bits[chain.flops[cell]] ^ parity);
             }
             portsAt[t][port] = w;
         }
@@ -989,6 +1032,7 @@ FlushResult simulateFlush(const Circuit& circuit, const std::vector<Fault>& faul
     }
 
     std::vector<char> sensitive = shiftSensitiveNets(circuit);
+    std::vector<char> crossing = crossClockFlops(circuit);
 
     // the good machine, every lane alike
     GoodTrace trace;
@@ -1199,7 +1243,7 @@ FlushResult simulateFlush(const Circuit& circuit, const std::vector<Fault>& faul
             groups.emplace_back(list.begin() + start, list.begin() + std::min(list.size(), start + 64));
         std::atomic<size_t> nextGroup{0};
         auto worker = [&]() {
-            DifferenceMachine machine(circuit, trace);
+            DifferenceMachine machine(circuit, trace, crossing);
             while (true) {
                 size_t g = nextGroup++;
                 if (g >= groups.size()) break;

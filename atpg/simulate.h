@@ -58,7 +58,10 @@ struct FlushResult {
 };
 
 FlushResult simulateFlush(const Circuit& circuit, const std::vector<Fault>& faults, const std::vector<uint8_t>& values,
-                          int threads);
+                          const std::vector<uint8_t>& fill, int threads);
+
+// flops with a D path from a flop of the other clock
+std::vector<char> crossClockFlops(const Circuit& circuit);
 
 // nets that reach a scan data, scan enable, clock or asynchronous pin, or a scan output
 std::vector<char> shiftSensitiveNets(const Circuit& circuit);

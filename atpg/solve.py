@@ -6,13 +6,17 @@ from pysat.solvers import Solver
 def problems(path):
     with open(path) as source:
         clauses = []
+        phases = []
         name = None
         for line in source:
             if line.startswith("p "):
                 name = line.split()[1]
                 clauses = []
+                phases = []
+            elif line.startswith("h"):
+                phases = [int(word) for word in line.split()[1:]]
             elif line.startswith("r"):
-                yield name, clauses, [int(word) for word in line.split()[1:]]
+                yield name, clauses, phases, [int(word) for word in line.split()[1:]]
             else:
                 clauses.append([int(word) for word in line.split()])
 
@@ -20,8 +24,10 @@ def problems(path):
 def main():
     source, target, budget = sys.argv[1], sys.argv[2], int(sys.argv[3])
     with open(target, "w") as answers:
-        for name, clauses, report in problems(source):
+        for name, clauses, phases, report in problems(source):
             with Solver(name="cadical153", bootstrap_with=clauses) as solver:
+                if phases:
+                    solver.set_phases(phases)
                 solver.conf_budget(budget)
                 result = solver.solve_limited()
                 if result is None:

@@ -35,6 +35,19 @@ def read_answers(path):
     return answers
 
 
+def read_patterns(path):
+    kinds = {}
+    try:
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if len(words) >= 3 and words[0] == "pattern" and words[1].isdigit():
+                    kinds[words[1]] = words[2]
+    except OSError:
+        fail(f"no pattern file {path}")
+    return kinds
+
+
 def read_faults(path):
     faults = {}
     with open(path) as source:
@@ -57,6 +70,9 @@ if not re.match(r"ATPG (PASS|FAIL) \S+ test coverage ", last):
 
 answers = read_answers(answers_path)
 faults = read_faults(f"{run}/faults.txt")
+kinds = read_patterns(f"{run}/patterns.txt")
+# the kinds of pattern that may first detect each class
+first = {"chain": {"flush"}, "capture": {"capture", "reset"}, "readback": {"readback"}}
 wrong = []
 for key, (kind, pattern) in sorted(faults.items()):
     want = answers.get(key)
@@ -64,15 +80,13 @@ for key, (kind, pattern) in sorted(faults.items()):
         wrong.append(f"{key[0]} {key[1]}: {kind}, no answer written")
     elif want != kind:
         wrong.append(f"{key[0]} {key[1]}: {kind}, answer {want}")
-    elif kind == "chain" and pattern != "0":
-        wrong.append(f"{key[0]} {key[1]}: chain class names pattern {pattern}")
-    elif kind == "capture" and (not pattern.isdigit() or pattern == "0"):
-        wrong.append(f"{key[0]} {key[1]}: capture class names pattern {pattern}")
+    elif kind in first and kinds.get(pattern) not in first[kind]:
+        wrong.append(f"{key[0]} {key[1]}: {kind} class names pattern {pattern} ({kinds.get(pattern, 'none')})")
 for key in sorted(answers):
     if key not in faults:
         wrong.append(f"{key[0]} {key[1]}: answered, not in the collapsed list")
 for line in wrong:
     print(line)
 if wrong:
-    fail(f"{len(wrong)} of {len(answers)} answers differ")
-print(f"ATPG SELFTEST PASS {len(faults)} collapsed faults as answered")
+    fail(f"{answers_path}: {len(wrong)} of {len(answers)} answers differ")
+print(f"ATPG SELFTEST PASS {answers_path}: {len(faults)} collapsed faults as answered")
