@@ -136,18 +136,16 @@ signoff:
 	$(MAKE) test-patterns || status=1; \
 	exit $$status
 
-# Stuck-at patterns of both designs, a share of them simulated on each
-# routed netlist, and faults planted in copies of it. Every part runs; the
-# coverage target is judged by atpg-%, and the patterns are simulated even
-# when it is missed.
-SIGNOFF_PATTERNS ?= 128
-
+# Stuck-at patterns of both designs, a fixed set of them shifted through each
+# routed netlist side by side, every pattern with a parallel load, and faults
+# planted in copies of it. Every part runs; the coverage target is judged by
+# atpg-%, and the patterns are simulated even when it is missed.
 test-patterns:
 	status=0; \
-	$(MAKE) -j 2 -k atpg-pinega_hec atpg-pinega_hec_eco || status=1; \
-	$(MAKE) -j 2 -k pattern-sim-pinega_hec pattern-sim-pinega_hec_eco PATTERN_COUNT=$(SIGNOFF_PATTERNS) \
-		PATTERN_JOBS=7 || status=1; \
-	$(MAKE) -j 2 -k planted-pinega_hec planted-pinega_hec_eco PLANTED_JOBS=4 || status=1; \
+	$(MAKE) -j 2 -k atpg-pinega_hec atpg-pinega_hec_eco ATPG_THREADS=7 || status=1; \
+	$(MAKE) -j 2 -k pattern-sim-pinega_hec pattern-sim-pinega_hec_eco || status=1; \
+	$(MAKE) -j 2 -k pattern-load-pinega_hec pattern-load-pinega_hec_eco || status=1; \
+	$(MAKE) -j 2 -k planted-pinega_hec planted-pinega_hec_eco || status=1; \
 	exit $$status
 
 # The routed DEF of release 1.0, built from commit 7d2aee0. The flow's

@@ -421,7 +421,14 @@ void SequenceSimulator::run(const Sequence& sequence, const std::vector<const Fa
             gather(e, false);
             Word clock0 = pins[cell.clockPin];
             Word clock1 = pinOf(e, cell.clockPin, true);
-            s.next[f] = flopNext(cell, pins, clock0, clock1, s.q[f]);
+            // The kit's flop model can turn an uncertain clock pulse into an
+            // unknown Q even where D equals Q, so the sequence does the same.
+            Word edge{clock0.zero & clock1.one, clock0.one | clock1.zero};
+            Word captured = wordMux(edge, s.q[f], runProgram(cell.nextState, pins));
+            uint64_t uncertain = ~(edge.one | edge.zero);
+            captured.one &= ~uncertain;
+            captured.zero &= ~uncertain;
+            s.next[f] = flopClear(cell, pins, captured);
         }
 
         // macros: every port reads the array as it was before the edge

@@ -6,8 +6,9 @@ reviewers who had no part in it, hunting ordinary operation, limits and mode
 changes, and the budgets. Each row gives the failing case they showed, the fix
 now in the specification and the test or run that covers it. R12 records a
 later change to the pipeline, reviewed the same way. R13 to R15 come from a
-second review of the plan after the first full pass, and R16 to R20 from the
-review of release 1.0's hand-off.
+second review of the plan after the first full pass, R16 to R20 from the
+review of release 1.0's hand-off, and R21 to R24 from the review of the
+memory read-back plan of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +243,57 @@ review of release 1.0's hand-off.
      - ``make frozen-def``: the rebuilt routed DEF equals release 1.0's
        (SHA-256); ``make eco-check``: no withdrawn cell, macros, pins and
        outline unchanged, no kept standard cell moved.
+   * - R21
+     - With one write and one read, a write address bit stuck on lane 0's
+       statistics macro writes 0x104 for 0x105, and the read of 0x105 returns
+       a word that the faulty machine never wrote, so unknown against a known
+       word. On a single-port code table the same fault writes and reads the
+       same wrong word. The walker's state select, bypass and offset adder
+       feed only the table address, so they would stay blocked.
+     - major
+     - A read-back pattern writes two words that differ in one address bit,
+       reads the first and captures it, four pulses of ``clk`` in all. An
+       address, enable or mask fault then decides which of two known words
+       is read. Faults left in the address logic get a problem each, whose
+       faulty read (or second write) must land on the other word.
+     - ``make atpg``: the macro class by role before and after; ``make
+       planted``: faults that only read-back patterns detect, one on a macro
+       input pin; ``make atpg-selftest``: the alias case of
+       ``tests/atpg/readback.v``.
+   * - R22
+     - Under the sequential macro model a two-port macro whose ``A_MEN`` is
+       stuck at 0 never writes, every read is unknown, and a proof would call
+       the fault untestable. Such proofs alone would lift test coverage over
+       95% with no new detection.
+     - major
+     - The macro model only detects. Proofs keep release 1.1's rule on the
+       capture frame, with macro outputs free and macro inputs observed, and
+       undetected macro faults stay in the macro class. Every read-back
+       pattern is also simulated against the faults proven untestable, and
+       the run fails if one is detected.
+     - ``make atpg``: the redundant class beside release 1.1's, and the
+       contradiction check of the report.
+   * - R23
+     - The kit's two-port model reads the old word on a same-edge write, and
+       skips a write whose enable or address is unknown. A generator without
+       the collision and unknown rules would predict the old word, the kit's
+       model would agree, and the gate simulation would show nothing, while
+       the real macro's result is undefined.
+     - minor
+     - The generator reads unknown where the other port writes, or may
+       write, the same word on the same edge, and makes every word and output
+       that an unknown enable or address could reach unknown.
+     - ``make atpg-selftest`` (CI): a same-edge collision, an unknown write
+       enable and an unknown address in ``tests/atpg/readback.v``, each
+       answered by hand as not detected; seen failing with one answer
+       changed.
+   * - R24
+     - In shift both clocks pulse on one edge and no hold is timed between
+       them. With a known fill, a core_clk flop whose scan enable is stuck at
+       0 takes a reg_clk flop's data while shifting, and whether silicon
+       takes the old or the new bit depends on insertion delay.
+     - minor
+     - In the flush simulation a flop whose scan enable a fault drops takes
+       unknown from any D path that starts at a flop of the other clock.
+     - ``make atpg-selftest``: a flop fed across clocks with its scan enable
+       stuck at 0, answered as not detected by the flush.

@@ -298,12 +298,19 @@ shift     ``scan_en``, ``test_mode``, ``rst_n`` and ``reg_rst_n`` are at 1
           and every other data input at 0. ``clk`` and ``reg_clk`` pulse
           together once a period. The first cell of a chain takes
           ``scan_in`` at the rising edge, and ``scan_out`` shows the last
-          cell. Shorter chains are padded at the front of a load.
+          cell. Shorter chains are padded with 0 at the front of a load.
+          The tester drives every ``scan_in`` bit: while the flush is
+          unloaded it shifts in the flush's fill, while a capture pattern is
+          unloaded it shifts in the next pattern's load, and 0 after the
+          last pattern.
 capture   With both clocks stopped, ``scan_en`` falls to 0 at least one
-          period before the first pulse, and ``test_mode`` stays at 1. The
-          data inputs take their test values, and the outputs are measured
-          before the first pulse. Each pulse is one period of ``clk`` or of
-          ``reg_clk``, never both, and pulses are at least one period apart.
+          period before the first pulse, and ``test_mode`` stays at 1. Every
+          ``scan_in`` is held at the value that the pattern file states
+          (0). The data inputs take their test values, and the outputs are
+          measured before the first pulse. Each pulse is one period of
+          ``clk`` or of ``reg_clk``, never both, and pulses are at least one
+          period apart. A read-back pattern gives two to four pulses of
+          ``clk``, one period apart, and measures no output.
           ``scan_en`` rises again at least one period before the unload.
 reset     ``rst_n`` or ``reg_rst_n`` changes only while both clocks are
           stopped, at least one period from any pulse. It is low for one
@@ -367,13 +374,17 @@ Lines that start with ``#`` are comments.
 ================================ =====================================================
 line                             meaning
 ================================ =====================================================
-``format pinega_hec patterns 1`` first statement
+``format pinega_hec patterns 2`` first statement
 ``design NAME``                  the view set
 ``chain I LENGTH``               one for each chain, as in the chain description
+``scan_in capture V``            the value of every ``scan_in`` in capture (0 or 1)
 ``pattern N KIND``               start of pattern N, numbered from 0 in file order,
-                                 KIND ``flush``, ``capture`` or ``reset``
+                                 KIND ``flush``, ``capture``, ``reset`` or
+                                 ``readback`` followed by the macros it targets
 ``load I BITS``                  one for each chain, character k the value loaded
                                  into cell k (0 or 1)
+``fill I BITS``                  flush only, the bits shifted in while it is
+                                 unloaded, written like a load
 ``force PORT VALUE``             one for each data input bit other than ``scan_en``,
                                  ``test_mode``, ``scan_in`` and the clocks
 ``measure PORT VALUE``           an output before the first pulse (0, 1 or X)
@@ -384,7 +395,8 @@ line                             meaning
 ================================ =====================================================
 
 Pattern 0 is the chain flush, which unloads the bits it loads without a
-capture. ``rst_n`` and ``reg_rst_n`` stay at 1 unless a pulse line names
+capture. Its fill repeats its load. A read-back pattern has no measure lines,
+and its pulse lines name ``core_clk`` only. ``rst_n`` and ``reg_rst_n`` stay at 1 unless a pulse line names
 them. The bits are the values held in the flops. The inversions of the chain
 description are applied when they are turned into ``scan_in`` and
 ``scan_out`` values, and an X is not compared.
@@ -402,16 +414,22 @@ order. Every cell is then loaded with 1, each reset is pulsed alone as in
 capture, and exactly the cells that the description lists for it must
 unload 0.
 
-``make pattern-sim-NAME`` simulates the set's patterns on its routed netlist
-in the same way, in chunks of 16 patterns on up to eight processes, and every
-unmasked unload and measure bit must match. A chunk starts only while it can
-end within 20 minutes, after the first 64 patterns, so the simulated patterns
-are always the first of the file. ``make planted-NAME`` draws 20 faults that
-the fault list calls detected, with seed 1, plants each in a copy of the
-routed netlist as a constant, and simulates the flush and the pattern named as
-its first detection. Every planted fault must make a mismatch.
+``make pattern-sim-NAME`` shifts a fixed set of the set's patterns through
+its routed netlist in the same way, and every unmasked unload and measure
+bit must match. The set is the flush, every read-back pattern or, where
+there are more than 256, 256 of them spread over the six macros, and 64
+capture and reset patterns spread over the file. ``make pattern-load-NAME``
+simulates every pattern but the flush with a parallel load and unload: for
+one pulse in shift mode each chain cell's data net inside the kit's flop
+model is forced to its load bit, and after the capture each cell's ``Q`` is
+compared with the unload bit. ``make planted-NAME`` draws 20 faults that the
+fault list calls detected, with seed 1, eight of them detected only by
+read-back patterns and at least one of those on a macro input pin. It plants
+each in a copy of the routed netlist as a constant and shifts the flush and
+the pattern named as its first detection. Every planted fault must make a
+mismatch.
 
-The three simulations use a copy of the kit's cell models with 0.1 ns on
+The four simulations use a copy of the kit's cell models with 0.1 ns on
 ``Q``. The kit's flop models change ``Q`` at the clock edge itself, so a
 flop whose clock passes through more tree buffers than its neighbour's
 would otherwise take the neighbour's new bit.

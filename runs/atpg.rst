@@ -5,17 +5,26 @@ Stuck-at patterns
 (``atpg/``, C++ with CaDiCaL from python-sat for the deterministic part) on
 the routed netlist of each design, with the cell functions read from the
 design's kit Liberty at run time and the chain order from the chain
-description. The frozen design was run on ``build/flow/9_final.v`` and the
-ECO on ``build/eco/4_final.v``, 4 threads and seed 12345 each. ``make
-signoff`` on a clean checkout of commit a339c6d repeated both runs with the
-same fault lists. Both runs fail their target of 95% test coverage::
+description. The frozen design is run on ``build/flow/9_final.v`` and the
+ECO on ``build/eco/4_final.v``, with seed 12345. Release 1.2 adds memory
+read-back patterns, a stated scan-in fill and the cross-clock rule of the
+flush. The figures below come from ``make atpg`` at 6 threads on the build of
+commit 3c3f661, whose netlists are the release build's, and the release's
+``make signoff`` repeated them (see the release notes). Two runs of the
+frozen design wrote the same ``faults.txt`` and ``patterns.txt`` byte for
+byte. Both designs pass their target of 95% test coverage::
 
-    class chain 35602 24.06%
-    class capture 97187 65.67%
-    class macro 6797 4.59%
-    class aborted 2312 1.56%
-    test coverage 93.58% (132789 of 141898)
-    ATPG FAIL pinega_hec test coverage 93.58% against at least 95.00%
+    class chain 35876 24.24%
+    class capture 97194 65.67%
+    class readback 5086 3.44%
+    class redundant 1199 0.81%
+    class tied 4870 3.29%
+    class test_mode 32 0.02%
+    class macro 1754 1.19%
+    class aborted 1990 1.34%
+    patterns 4150 (1 flush, 2573 capture and reset, 1576 read-back)
+    test coverage 97.36% (138156 of 141900)
+    ATPG PASS pinega_hec test coverage 97.36% against at least 95.00%
 
 Results
 -------
@@ -23,122 +32,188 @@ Results
 Every figure is counted on the collapsed fault list. Fault coverage is the
 detected share of all collapsed faults. Test coverage leaves out the faults
 proven untestable (redundant, tied and test_mode), and counts the macro and
-aborted classes against the design.
+aborted classes against the design. Read-back detections are a class of
+their own.
 
-================================ ================ ================
-figure                           ``pinega_hec``   ``pinega_hec_eco``
-================================ ================ ================
-faults, uncollapsed              220,944          220,964
-faults, collapsed                148,001          148,001
-left out: fill cells (DEF)       83,718           83,061
-left out: tap and decap (DEF)    0                0
-left out: tie cells (faults)     1,066 (2,132)    1,066 (2,132)
-left out: antenna diodes         51 (102)         58 (116)
-left out: macro insides          6 macros         6 macros
-chain (flush, pattern 0)         35,602           35,602
-capture and reset patterns       97,187           97,187
-redundant                        1,201            1,201
-tied                             4,870            4,870
-test_mode                        32               32
-macro                            6,797            6,797
-aborted                          2,312            2,312
-fault coverage                   89.72%           89.72%
-test coverage                    93.58%           93.58%
-patterns                         2,574            2,559
-run time, 4 threads              203 s            186 s
-================================ ================ ================
+================================ ================ ================ ================
+class                            release 1.1      ``pinega_hec``   ``pinega_hec_eco``
+================================ ================ ================ ================
+faults, collapsed                148,001          148,001          148,001
+chain (flush, pattern 0)         35,602           35,876           35,876
+capture and reset patterns       97,187           97,194           97,194
+read-back patterns               none             5,086            5,077
+redundant                        1,201            1,199            1,199
+tied                             4,870            4,870            4,870
+test_mode                        32               32               32
+macro                            6,797            1,754            1,754
+aborted                          2,312            1,990            1,999
+fault coverage                   89.72%           93.35%           93.34%
+test coverage                    93.58%           97.36%           97.36%
+patterns                         2,574            4,150            4,138
+read-back patterns               none             1,576            1,579
+run time                         203 s, 4 threads 989 s, 6 threads 794 s, 6 threads
+================================ ================ ================ ================
 
-The ECO changes drive strengths and adds buffers and diodes, so its
-collapsed list and its classes come out the same. Two runs of both designs
-wrote the same ``faults.txt`` and ``patterns.txt`` byte for byte.
+Release 1.1's column is the frozen design. Its ECO had the same classes. The
+ECO's netlist differs in drive strengths, buffers and diodes, so its
+patterns differ slightly, and nine more of its scan-enable faults stay
+aborted.
 
-Largest undetected classes
---------------------------
+Memory read-back
+----------------
 
-The macro class (6,797) holds the SRAM pins themselves and the address,
-data, mask and enable logic whose only load is an SRAM input, plus the
-read-data pins that feed the capture registers. Since every SRAM output
-reads as unknown, none of them can be seen. Patterns that write a word in
-one capture and read it back and capture it in later pulses would reach
-most of this class. They need a behavioural model of both SRAM types in the
-generator and the same model in the gate-level pattern simulation, and a
-sequential search over three pulses. A test-mode bypass around each macro
-would do the same in one frame, but it is an RTL change.
+The generator models both macro types as the kit's models behave, with
+every word and both data outputs unknown at the start of a pattern. A write
+of the enabled port takes the data under the bit mask at its clock edge, a
+read puts the word on the output, which holds until that port's next read,
+and the wrappers' tied BIST and delay pins are applied as the model applies
+them. Where the kit's model would skip a write with an unknown enable or
+address, the generator makes every word the write could reach unknown, and
+a read of a word that the other port writes, or may write, on the same
+edge reads unknown in the bits that write can change.
 
-The aborted class (2,312) is almost entirely scan-enable faults: 1,757 SCE
-pins stuck at 0, 254 at 1, and 299 buffer inputs of the ``scan_en`` tree
-stuck at 0. A flop whose scan enable drops takes its D input while
-shifting, and D there comes from an SRAM output or from flops that start
-unknown and feed back through the chain, so the unload stays unknown. The
-flush is simulated with unknown data shifted in during the unload, which
-adds to this. The first flop of each chain with SCE stuck at 1 takes
-``scan_in``, which the protocol leaves free in capture. Tying ``scan_in``
-to 0 in capture in the protocol would settle those few.
+A read-back pattern gives four pulses of ``clk``: a write of word W1, a
+write of W2, which differs from W1 in one address bit, a read of W1, and the
+capture of its data output. The two writes carry data that differ in at
+least one known bit. A fault that sends the second write to W1, or the read
+to W2, then reads the other known word, which one write and one read cannot
+show (review R21). The problems are written over the four frames unrolled,
+from the loaded flops and the held inputs through clock gates and the table
+walker's loop, in three-valued logic, so the solver cannot lean on an
+unknown. Two sets were solved:
 
-How the figures moved
----------------------
+* Templates, one for each macro, address bit and value of that bit in W1,
+  108 a round, three rounds with new solver phases: 324 queries, all
+  satisfiable. They gained 1,217, 56 and 37 faults.
+* One problem for each fault left in the address logic, which must turn
+  the good machine's read of W1 into a read of W2, or its second write into
+  a write of W1, in a faulty copy of that frame. The faults are taken from
+  the macros in turn, 1,000 at a time: 3,579 queries, 3,196 satisfiable,
+  383 unsatisfiable, none undecided. They gained 3,776 faults.
 
-The first complete run on the frozen netlist gave 93.27%. Four changes
-followed. A fault off the shift path is now settled on the capture frame
-with every flop free, macro outputs free and macro inputs seen, instead of
-over any frame at any flop pin. A flop whose scan enable a fault can reach
-now starts at 0 in one flush run and at 1 in another, as a stopped flop
-already did. A shift-path fault that the flush missed is kept from capture
-unless its site holds the stuck value while shifting. ``scan_in`` became
-unknown in capture, as the protocol leaves it, and the flush values became
-0110 repeated, so that a chain of two cells holds both values. The
-aborted class shrank by 436 and the chain class grew by 403, 30 more faults
-were proven redundant and 18 more blocked by ``test_mode``, and the capture
-and macro classes lost 7 and 8.
+Answers for macros that share no address logic and whose assigned bits agree
+are merged into one pattern. Every pattern is then fault-simulated over the
+whole sequence, from the load through the four pulses to the unload of every
+flop, with the good machine and 63 faults at a time, and a fault counts only
+where a known unload bit differs. Only the patterns that detect a fault are
+kept. The two table walkers take most of them (748 and 766 patterns), since
+their address comes through the state select and the offset adder, where
+each fault needs its own pair of words. The walkers of both lanes take their
+writes from the one register port, so their patterns cannot merge.
 
-============================== ================ ================
-frozen netlist                 first run        recorded run
-============================== ================ ================
-chain                          35,199           35,602
-capture                        97,194           97,187
-redundant                      1,171            1,201
-test_mode                      14               32
-macro                          6,805            6,797
-aborted                        2,748            2,312
-test coverage                  93.27%           93.58%
-run time, 4 threads            197 s            203 s
-============================== ================ ================
+The sequential model only detects. Proofs of untestability keep release
+1.1's rule, on the capture frame with macro outputs free and macro inputs
+observed (review R22), so a macro that never writes stays in the macro
+class. Every kept read-back pattern is also simulated against the 1,231
+faults proven redundant or blocked by ``test_mode``, and the run fails if
+one is detected. That check found an error in release 1.1's proofs: a fault
+on an input of a clock gate, or of a buffer in the clock tree, was applied
+to its output with the clock low but not during the pulse, so
+``u_buffer.u_capture_gate.u_icg/GATE`` stuck at 0 was proven redundant
+although the packet buffer's capture flops then never take the read word.
+With the pulse fixed, two faults left the redundant class (1,201 to 1,199).
 
-The first flush simulation evaluated the whole shift-path logic and every
-flop in each of the 1,194 shift cycles, 64 faults at a time. On the
-global-route netlist of the same build it took 420 s at 4 threads for
-43,603 candidate faults. It now stores the good machine's values of every
-net for each cycle once and evaluates only where a group of faults differs
-from them, with the faults of a group taken near each other on one chain.
-The same flush then took 64 s before the runs with constant starts, and
-the whole flush takes 124 to 138 s on the routed netlists.
+The macro class that is left, by the role of the first macro pin a fault
+reaches (both designs alike):
+
+================== ======= ===========================================================
+role               faults  what they are
+================== ======= ===========================================================
+address            383     address logic of the walkers and statistics that no
+                           solved problem reached
+mask               640     ``A_BM`` stuck at 0 (a bit never written, so it reads
+                           unknown), the tied BIST mask pins
+data               571     the tied BIST data pins, ``B_DIN`` of the two-port macros
+                           (masked off), and data and read data bits whose both
+                           writes carried the same value
+enable             130     enables stuck off (the macro never writes), the tied
+                           BIST enables
+clock              30      the BIST clocks, ``A_DLY`` and ``B_DLY``, which the model
+                           ignores
+================== ======= ===========================================================
+
+By macro: 266 and 268 on the two packet buffer halves, 334 and 332 on the
+statistics macros, 276 and 277 on the table walkers, and one fault that
+reaches no macro.
+
+Scan enable and scan-in
+-----------------------
+
+The tester drives every scan-in bit. The flush shifts its own load in again
+as its fill while it is unloaded, the padding of shorter chains is 0, and
+every ``scan_in`` is held at 0 in capture. The pattern file states both
+(``fill`` lines and ``scan_in capture 0``). In shift both clocks pulse
+together with no hold timed between them, so in the flush simulation a flop
+whose scan enable a fault drops takes unknown from any D path that starts at
+a flop of the other clock (review R24). The flush now detects 274 more
+faults, and the capture patterns 7 more.
+
+The aborted class holds 1,865 scan-enable faults in the frozen design, split
+by what keeps the flush from seeing the flop take D while shifting:
+
+======================================= ======= ====================================================
+case                                    faults  reason
+======================================= ======= ====================================================
+``SCE`` stuck at 0, D from later cells  1,026   D depends on cells after the flop in its own chain,
+of its chain                                    which carry the flop's unknown power-up value, so
+                                                the loop stays unknown in three values
+scan enable tree                        218     buffers of the ``scan_en`` tree stuck at 0, each
+                                                dropping many flops into the case above
+``SCE`` stuck at 1                      207     the flop takes its chain neighbour in capture, and
+                                                no pattern found D and the neighbour apart
+``SCE`` stuck at 0, D from a macro      186     the SRAM capture flops, whose D is unknown while
+output                                          shifting
+``SCE`` stuck at 0, other               89      D known in none of the cycles that the unload sees
+``SCE`` stuck at 0, D from the other    79      the cross-clock rule above
+clock
+``SCE`` stuck at 0, D is the scan data  60      the flop's D and SCD are one net, so no pattern
+net                                             can see the fault; the proof sees the pin itself
+                                                and cannot call it redundant
+======================================= ======= ====================================================
+
+The other 125 aborted faults lie on the shift path, which the flush missed
+and the capture simulation takes as intact (1,788 such faults are kept from
+capture, most of them in the table above).
 
 What was checked and what was not
 ---------------------------------
 
-``make atpg-selftest`` runs the generator on ``tests/atpg/small.v`` (14
-cells of the kit, two chains, a clock gate, a reset mux, a tie cell, a
-redundant fault, a fault blocked by ``test_mode`` and an SRAM) and compares
-the class of each of its 164 collapsed faults with the answers derived by
-hand in ``tests/atpg/answers.txt``. It passes in about one second. It was
-seen failing with one answer changed (``u_or/A sa1`` written as capture),
-with a cell unknown to the Liberty, and with two cells of a chain swapped in
-the description, which the good machine's flush rejects. The frozen
-design's description with one inversion flag flipped was rejected the same
-way.
+``make atpg-selftest`` runs the generator on two small netlists and
+compares the class of every collapsed fault with answers derived by hand:
+``tests/atpg/small.v`` (164 faults) and ``tests/atpg/readback.v`` (828
+faults, one RM_IHPSG13_2P_512x32 wired as the project's wrapper). The
+second has a data fault that one write and a read see, address faults that
+need the alias write (R21), faults that stay blocked (R22), a same-edge
+read, an unknown write enable and an unknown address answered as unknown
+(R23), and a flop fed across clocks with its scan enable stuck at 0 (R24).
+It passes in about two seconds and runs in CI. It was seen failing with
+``u_unknown_enable/A sa1`` answered as ``readback``. Copies of the generator
+with one rule removed at a time moved exactly the answers of that rule (no
+same-edge rule: the three R23 faults; unknown enable or address taken as no
+write: one fault each; no cross-clock rule: ``write1/SCE sa0`` became
+``chain``).
+
+The gate simulation keeps the kit's SRAM models. ``make signoff``
+simulates a fixed set on each routed netlist by shifting, and every pattern
+of each design with a parallel load (doc/integration.rst, Scan checks).
+Faults that only read-back patterns detect are among the planted faults.
 
 Not checked or not covered:
 
-* The patterns were not simulated at gate level by this run. That
-  simulation is a separate check.
+* The search keeps port A quiet on the read's edge, so no pattern rests on a
+  collision, an unknown enable or an unknown address in the good machine.
+  Only the faulty machine meets them, and the small netlist's R23 cases are
+  built that way.
+* The stored-word half of the unknown enable and address rules is not
+  tested by the small netlist, since no word written on the read's edge is
+  read again in a pattern.
 * A flop that stops, or takes D during the flush, is tried with all such
   flops at 0 and all at 1, not with mixed starting values.
 * The capture frame takes a clock used as data at its value with the
-  clocks low, and the SAT model of the capture frame leaves out a clear
-  that acts inside the frame. Each SAT pattern counts only after fault
-  simulation, which models the clear.
-* A shift-path fault that the flush missed is kept from capture unless its
-  site holds the stuck value all through shifting (2,062 faults), since the
-  capture simulation takes the load and unload as intact.
-* The proof of an SCE pin fault sees the pin itself, so a fault that no
-  pattern can see there (D equal to SCD) stays aborted, not redundant.
+  clocks low, and the SAT model of a frame leaves out a clear that acts
+  inside it. Each pattern counts only after fault simulation, which models
+  the clear.
+* The faulty copy of a read-back problem covers one frame, so a fault that
+  also changes earlier frames is judged only by the fault simulation.
+* The 383 unsatisfiable address problems are not proofs, and their faults
+  stay in the macro class.

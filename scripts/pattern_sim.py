@@ -153,8 +153,8 @@ def read_netlist(path):
         if msb and int(msb) < int(lsb):
             fail("PATTERNS", f"{path}: port {name} is declared [{msb}:{lsb}]")
         ports.append((name, direction, int(msb) if msb else None, int(lsb) if lsb else None))
-    instances = {match.replace("\\", "") for match in
-                 re.findall(r"^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M)}
+    instances = {name.replace("\\", ""): master for master, name in
+                 re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M)}
     return module.group(1), ports, instances
 
 
@@ -168,6 +168,7 @@ def port_bits(port):
 class Interface:
     def __init__(self, netlist, description):
         self.module, ports, self.instances = read_netlist(netlist)
+        self.macros = [name for name, master in self.instances.items() if master.startswith("RM_IHPSG13_")]
         self.clock_ports = {clock["name"]: clock["port"] for clock in description["clocks"]}
         self.inputs = [port for port in ports if port[1] == "input" and port[0] not in self.clock_ports.values()]
         self.outputs = [port for port in ports if port[1] == "output"]
@@ -184,11 +185,13 @@ class Interface:
         for port in list(self.clock_ports.values()) + ["scan_en", "test_mode", "rst_n", "reg_rst_n"]:
             if port not in input_names:
                 fail("PATTERNS", f"{netlist} has no input {port}")
+        if "core_clk" not in self.clock_ports:
+            fail("PATTERNS", "the chain description has no clock core_clk")
         missing = [cell["instance"] for chain in chains for cell in chain["cells"] if cell["instance"] not in self.instances]
         if missing:
             fail("PATTERNS", f"{len(missing)} chain cells are not in {netlist}, first {missing[0]}")
-        scan_inputs = {chain["scan_in"] for chain in chains}
-        held = {"scan_en", "test_mode"} | scan_inputs
+        self.scan_inputs = [chain["scan_in"] for chain in chains]
+        held = {"scan_en", "test_mode"} | set(self.scan_inputs)
         self.forced_bits = [bit for bit in self.input_bits if bit not in held and bit not in ("rst_n", "reg_rst_n")]
         self.measured_bits = [bit for bit in self.output_bits if bit not in {chain["scan_out"] for chain in chains}]
 
@@ -218,12 +221,12 @@ class Interface:
             output.write("\n".join(lines) + "\n")
 
 
-# pattern file
+# pattern file, format 2
 def read_patterns(path, description, interface):
     chains = description["chains"]
     lengths = {chain["index"]: chain["length"] for chain in chains}
     clocks = set(interface.clock_ports)
-    pulses_allowed = clocks | {"rst_n", "reg_rst_n"}
+    resets = {"rst_n", "reg_rst_n"}
     patterns = []
     header = {}
     current = None
@@ -235,6 +238,11 @@ def read_patterns(path, description, interface):
     def bad(number, message):
         fail("PATTERNS", f"{path} line {number}: {message}")
 
+    def integer(number, word):
+        if not word.isdigit():
+            bad(number, f"'{word}' is not a number")
+        return int(word)
+
     for number, raw in enumerate(source, 1):
         line = raw.strip()
         if not line or line.startswith("#"):
@@ -243,51 +251,69 @@ def read_patterns(path, description, interface):
         keyword = words[0]
         if current is None:
             if keyword == "format":
-                if words[1:] != ["pinega_hec", "patterns", "1"]:
-                    bad(number, f"unknown format '{line}'")
+                if words[1:] != ["pinega_hec", "patterns", "2"]:
+                    bad(number, f"'{line}' is not format 2")
                 header["format"] = True
             elif keyword == "design" and len(words) == 2:
                 if words[1] != description["design"]:
                     bad(number, f"patterns of {words[1]}, chains of {description['design']}")
                 header["design"] = True
             elif keyword == "chain" and len(words) == 3:
-                index, length = int(words[1]), int(words[2])
+                index, length = integer(number, words[1]), integer(number, words[2])
                 if lengths.get(index) != length:
                     bad(number, f"chain {index} of {length} cells, the description gives {lengths.get(index)}")
                 header.setdefault("chains", set()).add(index)
-            elif keyword == "pattern" and len(words) == 3:
-                if not header.get("format") or not header.get("design") or header.get("chains") != set(lengths):
-                    bad(number, "the format, design and every chain must come before the first pattern")
-                if int(words[1]) != len(patterns) or words[2] not in ("flush", "capture", "reset"):
-                    bad(number, f"expected pattern {len(patterns)} of kind flush, capture or reset")
-                current = {"number": len(patterns), "kind": words[2], "load": {}, "unload": {}, "force": {},
-                           "measure": {}, "pulses": [], "line": number}
+            elif keyword == "scan_in" and len(words) == 3 and words[1] == "capture":
+                if words[2] not in ("0", "1") or "scan_in" in header:
+                    bad(number, f"'{line}'")
+                header["scan_in"] = words[2]
+            elif keyword == "pattern" and len(words) >= 3:
+                if (not header.get("format") or not header.get("design") or header.get("chains") != set(lengths)
+                        or "scan_in" not in header):
+                    bad(number, "the format, design, every chain and the capture scan_in must come before the first pattern")
+                kind = words[2]
+                if integer(number, words[1]) != len(patterns) or kind not in ("flush", "capture", "reset", "readback"):
+                    bad(number, f"expected pattern {len(patterns)} of kind flush, capture, reset or readback")
+                if (kind == "readback") != (len(words) >= 4):
+                    bad(number, "a readback pattern, and only one, names its macros")
+                unknown = [name for name in words[3:] if name not in interface.macros]
+                if unknown:
+                    bad(number, f"{unknown[0]} is not a macro of the netlist")
+                current = {"number": len(patterns), "kind": kind, "macro": words[3] if len(words) >= 4 else None,
+                           "load": {}, "fill": {}, "unload": {}, "force": {}, "measure": {}, "pulses": [],
+                           "line": number}
             else:
                 bad(number, f"unexpected '{line[:60]}'")
             continue
-        if keyword in ("load", "unload") and len(words) == 3:
-            index = int(words[1])
-            allowed = "01" if keyword == "load" else "01X"
+        if keyword in ("load", "fill", "unload") and len(words) == 3:
+            index = integer(number, words[1])
+            allowed = "01X" if keyword == "unload" else "01"
             if index not in lengths or len(words[2]) != lengths[index] or set(words[2]) - set(allowed):
                 bad(number, f"{keyword} {index} is not {lengths.get(index)} characters of {allowed}")
             if index in current[keyword]:
                 bad(number, f"second {keyword} line of chain {index}")
+            if keyword == "fill" and current["kind"] != "flush":
+                bad(number, "only the flush has fill lines")
             if keyword == "unload" and current["pulses"] == [] and current["kind"] != "flush":
                 bad(number, "unload before any pulse")
             current[keyword][index] = words[2]
         elif keyword == "force" and len(words) == 3:
-            if words[1] not in interface.input_position or words[1] not in interface.forced_bits + ["rst_n", "reg_rst_n"]:
+            if words[1] not in interface.input_position or words[1] not in interface.forced_bits + list(resets):
                 bad(number, f"{words[1]} cannot be forced")
-            if words[2] not in ("0", "1") or (words[1] in ("rst_n", "reg_rst_n") and words[2] != "1"):
+            if words[2] not in ("0", "1") or (words[1] in resets and words[2] != "1"):
                 bad(number, f"force {words[1]} {words[2]}")
             current["force"][words[1]] = words[2]
         elif keyword == "measure" and len(words) == 3:
+            if current["kind"] == "readback":
+                bad(number, "a readback pattern measures no output")
             if words[1] not in interface.measured_bits or words[2] not in ("0", "1", "X"):
                 bad(number, f"measure {words[1]} {words[2]}")
             current["measure"][words[1]] = words[2]
         elif keyword == "pulse" and len(words) == 2:
-            if words[1] not in pulses_allowed or current["unload"]:
+            if words[1] not in clocks | resets or current["unload"]:
                 bad(number, f"pulse {words[1]}")
+            if current["kind"] == "readback" and words[1] != "core_clk":
+                bad(number, f"a readback pattern pulses core_clk only, not {words[1]}")
             current["pulses"].append(words[1])
         elif keyword == "end" and len(words) == 1:
             kind = current["kind"]
@@ -296,6 +322,8 @@ def read_patterns(path, description, interface):
             if kind == "flush":
                 if current["force"] or current["measure"] or current["pulses"]:
                     bad(number, f"flush pattern {current['number']} has forces, measures or pulses")
+                if set(current["fill"]) != set(lengths):
+                    bad(number, f"flush pattern {current['number']} lacks a fill line")
                 if current["load"] != current["unload"]:
                     bad(number, f"flush pattern {current['number']} unloads other bits than it loads")
             else:
@@ -308,20 +336,57 @@ def read_patterns(path, description, interface):
                     bad(number, f"capture pattern {current['number']} needs clock pulses and no reset pulse")
                 if kind == "reset" and not reset_pulses:
                     bad(number, f"reset pattern {current['number']} has no reset pulse")
+                if kind == "readback" and not 2 <= len(current["pulses"]) <= 4:
+                    bad(number, f"readback pattern {current['number']} needs 2 to 4 pulses, it has {len(current['pulses'])}")
             patterns.append(current)
             current = None
         else:
             bad(number, f"unexpected '{line[:60]}'")
     if current is not None:
         fail("PATTERNS", f"{path}: pattern {current['number']} has no end")
-    if not patterns or patterns[0]["kind"] != "flush":
-        fail("PATTERNS", f"{path}: pattern 0 must be the chain flush")
-    return patterns
+    if not patterns or patterns[0]["kind"] != "flush" or any(pattern["kind"] == "flush" for pattern in patterns[1:]):
+        fail("PATTERNS", f"{path}: pattern 0, and only pattern 0, must be the chain flush")
+    return patterns, header["scan_in"]
+
+
+# fixed set of patterns
+def spread(items, count):
+    # count items evenly spaced over the list, first and last included
+    if count >= len(items):
+        return list(items)
+    if count <= 0:
+        return []
+    if count == 1:
+        return [items[0]]
+    return [items[(step * (len(items) - 1) + (count - 1) // 2) // (count - 1)] for step in range(count)]
+
+
+def choose(patterns, readback_limit, others):
+    # The flush, every readback pattern up to the limit and an even spread of
+    # the capture and reset patterns. Past the limit, macros take turns in
+    # the order they first appear, and each macro's share is spread over its
+    # own patterns.
+    by_macro = {}
+    for pattern in patterns:
+        if pattern["kind"] == "readback":
+            by_macro.setdefault(pattern["macro"], []).append(pattern)
+    share = {macro: 0 for macro in by_macro}
+    left = readback_limit
+    while left > 0 and any(share[macro] < len(items) for macro, items in by_macro.items()):
+        for macro, items in by_macro.items():
+            if left > 0 and share[macro] < len(items):
+                share[macro] += 1
+                left -= 1
+    chosen = [patterns[0]]
+    for macro, items in by_macro.items():
+        chosen += spread(items, share[macro])
+    chosen += spread([pattern for pattern in patterns if pattern["kind"] in ("capture", "reset")], others)
+    return sorted(chosen, key=lambda pattern: pattern["number"])
 
 
 # vectors of one job, a line a tester period
 class Job:
-    def __init__(self, description, interface, path):
+    def __init__(self, description, interface, path, capture_scan_in):
         self.description = description
         self.interface = interface
         self.chains = description["chains"]
@@ -332,33 +397,44 @@ class Job:
         self.periods = 0
         self.tags = []
         self.compared = 0
+        self.compared_by_pattern = {}
         pins = description["test_pins"]
         self.shift = ["0"] * len(interface.input_bits)
         for bit, value in (("scan_en", pins["scan_en"]["shift"]), ("test_mode", pins["test_mode"]["shift"]),
                            ("rst_n", 1), ("reg_rst_n", 1)):
             self.shift[interface.input_position[bit]] = str(value)
         self.capture_pins = {pin: str(pins[pin]["capture"]) for pin in ("scan_en", "test_mode")}
-        self.clock_of = {name: index for index, name in enumerate(interface.clock_ports)}
+        self.capture_scan_in = capture_scan_in
 
     def emit(self, pulses, stimulus, expected=None, tag=None):
         pulse_bits = "".join("1" if name in pulses else "0" for name in self.interface.clock_ports)
         outputs = expected or ["x"] * len(self.interface.output_bits)
-        self.compared += sum(value != "x" for value in outputs)
+        count = sum(value != "x" for value in outputs)
+        self.compared += count
+        if tag is not None:
+            self.compared_by_pattern[tag[0]] = self.compared_by_pattern.get(tag[0], 0) + count
         self.output.write(f"{pulse_bits} {''.join(stimulus)} {''.join(outputs)}\n")
         self.periods += 1
         self.tags.append(tag)
 
-    def shift_phase(self, load, unload):
+    def with_scan_in(self, stimulus, value):
+        stimulus = list(stimulus)
+        for pin in self.interface.scan_inputs:
+            stimulus[self.interface.input_position[pin]] = value
+        return stimulus
+
+    def shift_phase(self, load, unload, after="0"):
         # The first tick has no pulse, so its strobe shows each chain's last
-        # cell. A pulse takes the scan_in bit set in the tick before it.
+        # cell. A pulse takes the scan_in bit set in the tick before it, and
+        # scan_in takes `after` once the last pulse has gone.
         every_clock = set(self.interface.clock_ports)
         for tick in range(self.longest + 1):
-            stimulus = list(self.shift)
+            stimulus = list(self.shift) if tick < self.longest else self.with_scan_in(self.shift, after)
             expected = None
             for chain, (into, out) in zip(self.chains, self.parities):
                 position = self.longest - 1 - tick
                 if load is not None and 0 <= position < chain["length"]:
-                    value = int(load["load"][chain["index"]][position]) ^ into[position]
+                    value = int(load[chain["index"]][position]) ^ into[position]
                     stimulus[self.interface.input_position[chain["scan_in"]]] = str(value)
                 position = chain["length"] - 1 - tick
                 if unload is not None and tick < self.longest and position >= 0:
@@ -371,17 +447,20 @@ class Job:
 
     def capture(self, pattern):
         position = self.interface.input_position
-        held = list(self.shift)
+        held = self.with_scan_in(self.shift, self.capture_scan_in)
         for pin, value in self.capture_pins.items():
             held[position[pin]] = value
         for bit, value in pattern["force"].items():
             held[position[bit]] = value
         self.emit((), held)
-        measured = ["x"] * len(self.interface.output_bits)
-        for bit, value in pattern["measure"].items():
-            if value != "X":
-                measured[self.interface.output_position[bit]] = value
-        self.emit((), held, measured, (pattern["number"], "measure", 0))
+        if pattern["kind"] == "readback":
+            self.emit((), held)
+        else:
+            measured = ["x"] * len(self.interface.output_bits)
+            for bit, value in pattern["measure"].items():
+                if value != "X":
+                    measured[self.interface.output_position[bit]] = value
+            self.emit((), held, measured, (pattern["number"], "measure", 0))
 
         # A reset changes one idle period after a clock pulse, stays low for
         # one period and is followed by one more idle period.
@@ -398,18 +477,24 @@ class Job:
                 self.emit((), held)
                 self.emit((), held)
             previous = pulse
-        self.emit((), self.shift)
+        self.emit((), self.with_scan_in(self.shift, self.capture_scan_in))
 
     def build(self, patterns):
+        # The flush is loaded, then unloaded while its fill goes in, and the
+        # next load compares nothing. Padding and the last unload shift in 0.
         self.output = open(self.path, "w")
         self.emit((), self.shift)
         self.emit((), self.shift)
         previous = None
         for pattern in patterns:
-            self.shift_phase(pattern, previous)
-            if pattern["kind"] != "flush":
+            if pattern["kind"] == "flush":
+                self.shift_phase(pattern["load"], previous)
+                self.shift_phase(pattern["fill"], pattern)
+                previous = None
+            else:
+                self.shift_phase(pattern["load"], previous, self.capture_scan_in)
                 self.capture(pattern)
-            previous = pattern
+                previous = pattern
         self.shift_phase(None, previous)
         self.output.close()
         return self
@@ -487,57 +572,50 @@ def read_result(job, log):
     return mismatches, done
 
 
+def split(patterns, size, processes):
+    # chunks of at most `size` patterns, as many as a multiple of the process count
+    count = -(-len(patterns) // size)
+    count = min(len(patterns), -(-count // processes) * processes)
+    first = 0
+    chunks = []
+    for index in range(count):
+        last = first + (len(patterns) - first) // (count - index)
+        chunks.append(patterns[first:last])
+        first = last
+    return chunks
+
+
 def simulate(arguments):
     start = time.time()
     description = load_description(arguments.chains, "PATTERNS")
     interface = Interface(arguments.netlist, description)
-    patterns = read_patterns(arguments.patterns, description, interface)
-    count = len(patterns) if arguments.count == "all" else min(int(arguments.count), len(patterns))
+    patterns, capture_scan_in = read_patterns(arguments.patterns, description, interface)
+    if arguments.all:
+        chosen = patterns
+    else:
+        chosen = choose(patterns, arguments.readback, arguments.others)
     out = arguments.out
     os.makedirs(out, exist_ok=True)
     for name in os.listdir(out):
         if re.fullmatch(r"chunk\d+\.(vec|log)", name):
             os.remove(os.path.join(out, name))
+    with open(os.path.join(out, "chosen.txt"), "w") as output:
+        output.write("".join(f"{pattern['number']} {pattern['kind']} {pattern['macro'] or ''}".rstrip() + "\n"
+                             for pattern in chosen))
     program = compile_bench(arguments.netlist, interface, cell_models(out), out)
 
-    # Chunks start in file order. Past the first MINIMUM patterns, no chunk
-    # starts that would end after the time budget, judged by the slowest
-    # chunk so far, so the patterns simulated are the first ones of the file.
-    chunks = [patterns[first:min(first + arguments.chunk, count)] for first in range(0, count, arguments.chunk)]
-    budget = arguments.minutes * 60
-    running = []
-    finished = []
-    durations = []
-    launched = 0
-    while running or launched < len(chunks):
-        while launched < len(chunks) and len(running) < arguments.jobs:
-            elapsed = time.time() - start
-            estimate = max(durations) if durations else 0
-            started = sum(len(chunk) for chunk in chunks[:launched])
-            if started >= arguments.minimum and durations and elapsed + estimate > budget:
-                break
-            vectors = os.path.join(out, f"chunk{launched}.vec")
-            log = os.path.join(out, f"chunk{launched}.log")
-            job = Job(description, interface, vectors).build(chunks[launched])
-            process = subprocess.Popen(["vvp", "-n", program, f"+vectors={vectors}"], stdout=open(log, "w"),
-                                       stderr=subprocess.STDOUT)
-            running.append((process, job, log, time.time()))
-            launched += 1
-        if not running:
-            break
-        time.sleep(1)
-        for entry in list(running):
-            if entry[0].poll() is not None:
-                running.remove(entry)
-                finished.append(entry)
-                durations.append(time.time() - entry[3])
+    jobs = []
+    for index, chunk in enumerate(split(chosen, arguments.chunk, arguments.jobs)):
+        vectors = os.path.join(out, f"chunk{index}.vec")
+        jobs.append((Job(description, interface, vectors, capture_scan_in).build(chunk),
+                     (program, vectors, os.path.join(out, f"chunk{index}.log"))))
+    run_jobs([run for _, run in jobs], arguments.jobs)
 
-    simulated = sum(len(chunk) for chunk in chunks[:launched])
     failures = []
     compared = 0
     total = 0
     broken = []
-    for _, job, log, _ in finished:
+    for job, (_, _, log) in jobs:
         mismatches, done = read_result(job, log)
         if mismatches is None:
             broken.append(f"{log} did not finish")
@@ -546,19 +624,35 @@ def simulate(arguments):
         total += done[2]
         failures += mismatches
     minutes = (time.time() - start) / 60
+
+    # what was simulated, by kind and by macro
+    kinds = ("flush", "reset", "capture", "readback")
+    counts = ", ".join(f"{kind} {sum(p['kind'] == kind for p in chosen)} of {sum(p['kind'] == kind for p in patterns)}"
+                       for kind in kinds)
+    print(f"patterns simulated: {counts}")
+    macros = ", ".join(f"{macro} {sum(p['macro'] == macro for p in chosen)} of "
+                       f"{sum(p['macro'] == macro for p in patterns)}" for macro in interface.macros)
+    print(f"readback patterns simulated by macro: {macros}")
+    by_pattern = {}
+    for job, _ in jobs:
+        by_pattern.update(job.compared_by_pattern)
+    bits = ", ".join(f"{kind} {sum(by_pattern.get(p['number'], 0) for p in chosen if p['kind'] == kind)}"
+                     for kind in kinds)
+    print(f"bits compared by kind: {bits}")
+
     if broken:
         for text in broken:
             print(f"PATTERNS FAIL {text}")
-        fail("PATTERNS", f"{len(broken)} of {launched} simulations did not finish")
+        fail("PATTERNS", f"{len(broken)} of {len(jobs)} simulations did not finish")
     if failures:
         failures.sort()
         for _, text in failures[:20]:
             print(f"PATTERNS FAIL {text}")
         failed = sorted({number for number, _ in failures})
-        fail("PATTERNS", f"{total} mismatched bits in {len(failed)} or more of {simulated} patterns (first {failed[0]}), "
-                         f"{compared} bits compared, {minutes:.1f} min")
-    print(f"PATTERNS PASS {simulated} patterns, {compared} bits compared (patterns 0 to {simulated - 1} of "
-          f"{len(patterns)} in {description['design']}, {minutes:.1f} min, {min(arguments.jobs, launched)} processes)")
+        fail("PATTERNS", f"{total} mismatched bits in {len(failed)} or more of {len(chosen)} patterns "
+                         f"(first {failed[0]}), {compared} bits compared, {minutes:.1f} min")
+    print(f"PATTERNS PASS {len(chosen)} of {len(patterns)} patterns of {description['design']}, "
+          f"{compared} bits compared, {minutes:.1f} min on {min(arguments.jobs, len(jobs))} processes")
 
 
 if __name__ == "__main__":
@@ -570,9 +664,9 @@ if __name__ == "__main__":
     parser.add_argument("chains")
     parser.add_argument("patterns")
     parser.add_argument("out")
-    parser.add_argument("--count", default="all", help="first N patterns, or all")
-    parser.add_argument("--minutes", type=float, default=20, help="no chunk starts that would end later")
-    parser.add_argument("--minimum", type=int, default=64, help="patterns simulated whatever the time")
-    parser.add_argument("--chunk", type=int, default=16, help="patterns in one simulation")
-    parser.add_argument("--jobs", type=int, default=8, help="simulations at a time")
+    parser.add_argument("--all", action="store_true", help="every pattern of the file")
+    parser.add_argument("--readback", type=int, default=256, help="readback patterns at most, spread over the macros")
+    parser.add_argument("--others", type=int, default=64, help="capture and reset patterns, spread over the file")
+    parser.add_argument("--chunk", type=int, default=16, help="patterns in one simulation at most")
+    parser.add_argument("--jobs", type=int, default=7, help="simulations at a time")
     simulate(parser.parse_args())

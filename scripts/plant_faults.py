@@ -8,7 +8,8 @@ from concurrent.futures import ThreadPoolExecutor
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pattern_sim  # noqa: E402
 
-DETECTED = ("chain", "capture")
+DETECTED = ("chain", "capture", "readback")
+KINDS = {"chain": ("flush",), "capture": ("capture", "reset"), "readback": ("readback",)}
 FRESH_NET = "planted_fault_net"
 
 
@@ -119,14 +120,23 @@ def plant(text, site, value, directions):
     return planted[:body_start] + declaration + planted[body_start:]
 
 
-def simulate(netlist, interface, description, patterns, models, out):
+def simulate(netlist, interface, description, patterns, capture_scan_in, models, out, processes=1):
     program = pattern_sim.compile_bench(netlist, interface, models, out, "PLANTED")
-    vectors = os.path.join(out, "job.vec")
-    log = os.path.join(out, "job.log")
-    job = pattern_sim.Job(description, interface, vectors).build(patterns)
-    pattern_sim.run_jobs([(program, vectors, log)], 1)
-    mismatches, done = pattern_sim.read_result(job, log)
-    return mismatches, (job.compared, done[2] if done else 0)
+    jobs = []
+    for index, chunk in enumerate(pattern_sim.split(patterns, len(patterns), processes)):
+        vectors = os.path.join(out, f"job{index}.vec")
+        job = pattern_sim.Job(description, interface, vectors, capture_scan_in).build(chunk)
+        jobs.append((job, (program, vectors, os.path.join(out, f"job{index}.log"))))
+    pattern_sim.run_jobs([run for _, run in jobs], processes)
+    found = []
+    total = 0
+    for job, (_, _, log) in jobs:
+        mismatches, done = pattern_sim.read_result(job, log)
+        if mismatches is None:
+            return None, (0, 0)
+        found += mismatches
+        total += done[2]
+    return found, (sum(job.compared for job, _ in jobs), total)
 
 
 def main():
@@ -138,35 +148,60 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--readback", type=int, default=8, help="faults of the readback class among them")
     parser.add_argument("--plant", help="plant every fault of this list instead of drawing from FAULTS")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
     description = pattern_sim.load_description(arguments.chains, "PLANTED")
     interface = pattern_sim.Interface(arguments.netlist, description)
-    patterns = pattern_sim.read_patterns(arguments.patterns, description, interface)
+    patterns, capture_scan_in = pattern_sim.read_patterns(arguments.patterns, description, interface)
     os.makedirs(arguments.out, exist_ok=True)
     models = pattern_sim.cell_models(arguments.out)
     directions = pin_directions(models)
 
-    # faults the list calls detected, drawn with a fixed seed
+    def macro_input(fault):
+        instance, pin = fault["site"].rsplit("/", 1)
+        master = interface.instances.get(instance, "")
+        return instance in interface.macros and directions.get(master, {}).get(pin.split("[")[0]) == "input"
+
+    # Faults that the list calls detected, drawn with a fixed seed. The
+    # readback share always holds a macro input pin, because those faults
+    # test the generator's macro model against the kit's.
     if arguments.plant:
         chosen = read_faults(arguments.plant)
     else:
+        draw = random.Random(arguments.seed)
         detected = [fault for fault in read_faults(arguments.faults)
                     if fault["class"] in DETECTED and fault["pattern"] != "-"]
-        if len(detected) < arguments.count:
-            fail(f"{arguments.faults} has {len(detected)} detected faults, {arguments.count} are needed")
-        chosen = random.Random(arguments.seed).sample(detected, arguments.count)
+        readback = [fault for fault in detected if fault["class"] == "readback"]
+        others = [fault for fault in detected if fault["class"] != "readback"]
+        pins = [fault for fault in readback if macro_input(fault)]
+        if len(readback) < arguments.readback:
+            fail(f"{arguments.faults} has {len(readback)} faults detected by readback patterns only, "
+                 f"{arguments.readback} are needed")
+        if not pins:
+            fail(f"{arguments.faults} has no fault on a macro input pin detected by readback patterns")
+        if len(others) < arguments.count - arguments.readback:
+            fail(f"{arguments.faults} has {len(others)} faults detected by the flush or a capture, "
+                 f"{arguments.count - arguments.readback} are needed")
+        chosen = draw.sample(readback, arguments.readback)
+        if not any(macro_input(fault) for fault in chosen):
+            chosen[-1] = draw.choice(pins)
+        chosen += draw.sample(others, arguments.count - arguments.readback)
         chosen.sort(key=lambda fault: int(fault["index"]) if fault["index"].isdigit() else 0)
     for fault in chosen:
         if not fault["pattern"].isdigit() or int(fault["pattern"]) >= len(patterns):
             fail(f"fault {fault['index']} names pattern {fault['pattern']}, and the file has {len(patterns)}")
+        kind = patterns[int(fault["pattern"])]["kind"]
+        if fault["class"] in KINDS and kind not in KINDS[fault["class"]]:
+            fail(f"fault {fault['index']} of class {fault['class']} names pattern {fault['pattern']}, a {kind} pattern")
 
     # the flush and each fault's first detection must pass on the netlist as it is
     numbers = sorted({0} | {int(fault["pattern"]) for fault in chosen})
     mismatches, (compared, _) = simulate(arguments.netlist, interface, description, [patterns[n] for n in numbers],
-                                    models, os.path.join(arguments.out, "clean"))
+                                         capture_scan_in, models, os.path.join(arguments.out, "clean"),
+                                         arguments.jobs)
     if mismatches is None:
         fail("the simulation of the netlist as it is did not finish")
     if mismatches:
@@ -187,7 +222,7 @@ def main():
         with open(netlist, "w") as output:
             output.write(planted)
         chosen_patterns = [patterns[0]] + ([patterns[int(fault["pattern"])]] if fault["pattern"] != "0" else [])
-        found, (_, total) = simulate(netlist, interface, description, chosen_patterns, models, out)
+        found, (_, total) = simulate(netlist, interface, description, chosen_patterns, capture_scan_in, models, out)
         if found is None:
             return fault, None, "simulation did not finish"
         return fault, total, found[0][1] if found else "no mismatch"
@@ -204,7 +239,10 @@ def main():
                 missed += 1
     if missed:
         fail(f"{missed} of {len(chosen)} planted faults make no mismatch")
-    print(f"PLANTED PASS {len(chosen)} faults")
+    readback = sum(fault["class"] == "readback" for fault in chosen)
+    pins = sum(fault["class"] == "readback" and macro_input(fault) for fault in chosen)
+    print(f"PLANTED PASS {len(chosen)} faults, {readback} of them detected by readback patterns only, "
+          f"{pins} on a macro input pin")
 
 
 if __name__ == "__main__":

@@ -22,23 +22,35 @@ chains-pinega_hec chains-pinega_hec_eco: chains-%:
 	@tail -n 1 build/scan_shift/chains_$*.log
 
 # Gate simulation of each design's stuck-at patterns on its routed netlist,
-# and faults planted in copies of it that the patterns must catch.
+# and faults planted in copies of it that the patterns must catch. The fixed
+# set is the flush, up to PATTERN_READBACK readback patterns spread over the
+# macros and PATTERN_OTHERS capture and reset patterns spread over the file.
 ATPG ?= build/atpg
-PATTERN_COUNT ?= all
-PATTERN_JOBS ?= 8
+PATTERN_OUT ?= build/pattern_sim
+PATTERN_READBACK ?= 256
+PATTERN_OTHERS ?= 64
+PATTERN_JOBS ?= 7
 PLANTED_SEED ?= 1
 PLANTED_JOBS ?= 4
 PLANTED_FAULTS ?=
 
-.PHONY: pattern-sim-pinega_hec pattern-sim-pinega_hec_eco planted-pinega_hec planted-pinega_hec_eco
+.PHONY: pattern-sim-pinega_hec pattern-sim-pinega_hec_eco pattern-load-pinega_hec pattern-load-pinega_hec_eco \
+	planted-pinega_hec planted-pinega_hec_eco
 
 pattern-sim-pinega_hec pattern-sim-pinega_hec_eco: pattern-sim-%:
 	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
 	$(PYTHON) scripts/pattern_sim.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
-		build/pattern_sim/$* --count $(PATTERN_COUNT) --jobs $(PATTERN_JOBS)
+		$(PATTERN_OUT)/$* --readback $(PATTERN_READBACK) --others $(PATTERN_OTHERS) --jobs $(PATTERN_JOBS)
+
+# Every pattern, with the chains loaded and read in parallel. The fixed set
+# above has shifted the flush and its patterns through the chains.
+pattern-load-pinega_hec pattern-load-pinega_hec_eco: pattern-load-%:
+	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
+	$(PYTHON) scripts/pattern_load.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
+		$(PATTERN_OUT)/$*_load --jobs $(PATTERN_JOBS)
 
 planted-pinega_hec planted-pinega_hec_eco: planted-%:
 	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
 	$(PYTHON) scripts/plant_faults.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
-		$(ATPG)/$*/faults.txt build/pattern_sim/$*/planted --seed $(PLANTED_SEED) --jobs $(PLANTED_JOBS) \
+		$(ATPG)/$*/faults.txt $(PATTERN_OUT)/$*/planted --seed $(PLANTED_SEED) --jobs $(PLANTED_JOBS) \
 		$(if $(PLANTED_FAULTS),--plant $(PLANTED_FAULTS))
