@@ -432,7 +432,14 @@ mismatch.
 The four simulations use a copy of the kit's cell models with 0.1 ns on
 ``Q``. The kit's flop models change ``Q`` at the clock edge itself, so a
 flop whose clock passes through more tree buffers than its neighbour's
-would otherwise take the neighbour's new bit.
+would otherwise take the neighbour's new bit. The shifting bench of
+``make pattern-sim-NAME`` and ``make planted-NAME`` holds each clock pulse
+for 0.05 ns instead of the tester's 20 ns. The kit's flop model turns ``Q``
+unknown when ``D`` changes while an unknown clock is high, although a flop
+behind a clock gate with an unknown enable takes ``D`` at the rising edge or
+not at all. The parallel-load bench keeps the 20 ns pulse, and the read-back
+simulation of the generator takes an uncertain pulse as unknown, so every
+pattern is also checked against the kit's model at the tester's pulse.
 
 Test patterns
 ~~~~~~~~~~~~~

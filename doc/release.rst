@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 closes the stuck-at coverage target of both designs. It adds
+memory read-back patterns to the project's pattern generator, states the
+scan-in fill and the capture value of ``scan_in`` in the test protocol, and
+simulates a fixed set of the patterns by shifting and every pattern with a
+parallel load. The RTL, the flow's scripts, the constraints, the frozen
+database and the ECO's database are those of release 1.1, and the frozen
+design's routed DEF is still the file that release 1.0 signed off. The
+release is the commit that adds this section. Its ``make signoff`` run was
+made on commit 2ee03b6, and the commits after it change documents and
+run records only.
+
+What changed
+~~~~~~~~~~~~
+
+* The generator models both SRAM types with the kit's behaviour and
+  unknown where the kit's model is optimistic, and builds read-back
+  patterns of four ``clk`` pulses: two writes to words that differ in one
+  address bit, a read of the first, and a capture. They are solved over
+  the unrolled frames, for each macro and address bit and for each fault
+  left in the address logic, and counted only after fault simulation of the
+  whole sequence. Read-back detections are a class of their own.
+* The flush shifts in its own load again while it is unloaded, and every
+  ``scan_in`` is 0 in capture. The pattern file (format 2) states both, and
+  the flush simulation takes unknown from a D path of the other clock into
+  a flop whose scan enable a fault drops.
+* Every read-back pattern is also simulated against the faults proven
+  untestable. That check found an error in release 1.1's proofs for faults
+  on clock gate and clock buffer inputs, now fixed, which moved two faults
+  out of the redundant class.
+* ``make signoff`` shifts a fixed set of patterns through each routed
+  netlist (the flush, 256 read-back patterns spread over the six macros and
+  64 others), simulates every pattern with a parallel load, and plants
+  twenty faults, eight of them detected only by read-back patterns, one on a
+  macro input pin. The set no longer depends on the machine's speed.
+* ``make atpg-selftest`` gains a second small netlist with an SRAM and hand
+  answers for review rows R21 to R24.
+* The README names the recovery slack of shift and capture as recovery, and
+  gives their setup slack beside it.
+
+What was run
+~~~~~~~~~~~~
+
+============================================ ====================================
+run                                          result
+============================================ ====================================
+``make signoff`` on a clean checkout of      SIGNOFF PASS for ``pinega_hec`` and
+2ee03b6: both designs built, both sign-off   ``pinega_hec_eco`` in func, shift
+runs, own checks, views and their checks,    and capture; every own check, views
+stuck-at patterns, the fixed set shifted     check, pattern simulation and
+and every pattern loaded in parallel on      planted-fault check passed; test
+each routed netlist, planted faults          coverage 97.36% on both designs
+``signoff run ... --release`` of both        SIGNOFF PASS, both
+configurations on that run's build
+``make ci`` (CI on every landing)            passed
+============================================ ====================================
+
+The results are in the README and in the run records Release and Stuck-at
+patterns.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* 1,754 faults stay in the macro class on each design, and about 1,990 are
+  aborted, most of them scan-enable faults whose flop feeds its own unknown
+  power-up value back through later cells of its chain (run record
+  Stuck-at patterns).
+* The gate simulation shifts only the fixed set through the chains, and
+  simulates the other patterns with a parallel load. It has no SDF.
+* The read-back simulation takes an uncertain clock pulse as unknown, as the
+  kit's flop model does, and the capture simulation keeps the exact rule.
+* The ECO's views SDC reads the function mode's fast-corner setup slack
+  4.0 ps from the sign-off run's, against a 5 ps limit. No chip-level run
+  has read the views.
+
 Release 1.1
 -----------
 

@@ -8,11 +8,12 @@ design's kit Liberty at run time and the chain order from the chain
 description. The frozen design is run on ``build/flow/9_final.v`` and the
 ECO on ``build/eco/4_final.v``, with seed 12345. Release 1.2 adds memory
 read-back patterns, a stated scan-in fill and the cross-clock rule of the
-flush. The figures below come from ``make atpg`` at 6 threads on the build of
-commit 3c3f661, whose netlists are the release build's, and the release's
-``make signoff`` repeated them (see the release notes). Two runs of the
-frozen design wrote the same ``faults.txt`` and ``patterns.txt`` byte for
-byte. Both designs pass their target of 95% test coverage::
+flush. The figures below come from the ``make signoff`` run on a clean
+checkout of commit 2ee03b6, at 7 threads a design. A development run of the
+same code on the same netlists wrote the same ``faults.txt`` and
+``patterns.txt`` byte for byte, for both designs, and runs at 6 and 7 threads
+gave the same classes. Both designs pass their target of 95% test
+coverage::
 
     class chain 35876 24.24%
     class capture 97194 65.67%
@@ -51,7 +52,7 @@ fault coverage                   89.72%           93.35%           93.34%
 test coverage                    93.58%           97.36%           97.36%
 patterns                         2,574            4,150            4,138
 read-back patterns               none             1,576            1,579
-run time                         203 s, 4 threads 989 s, 6 threads 794 s, 6 threads
+run time                         203 s, 4 threads 997 s, 7 threads 1,007 s, 7 threads
 ================================ ================ ================ ================
 
 Release 1.1's column is the frozen design. Its ECO had the same classes. The
@@ -193,10 +194,35 @@ same-edge rule: the three R23 faults; unknown enable or address taken as no
 write: one fault each; no cross-clock rule: ``write1/SCE sa0`` became
 ``chain``).
 
-The gate simulation keeps the kit's SRAM models. ``make signoff``
-simulates a fixed set on each routed netlist by shifting, and every pattern
-of each design with a parallel load (doc/integration.rst, Scan checks).
-Faults that only read-back patterns detect are among the planted faults.
+The gate simulation keeps the kit's SRAM models (doc/integration.rst, Scan
+checks). In the ``make signoff`` run above:
+
+======================================== ====================== ======================
+simulation                               ``pinega_hec``         ``pinega_hec_eco``
+======================================== ====================== ======================
+shifted: flush, read-back, other         1, 256, 64             1, 256, 64
+read-back patterns shifted, by macro     18, 5, 18, 97, 21, 97  18, 5, 18, 98, 20, 97
+bits compared, none differing            1,232,449              1,239,590
+parallel load: patterns, all but flush   4,149                  4,137
+bits compared, none differing            16,782,955             16,737,901
+planted faults seen, read-back only      20 of 20, 8            20 of 20, 8
+======================================== ====================== ======================
+
+The read-back counts by macro are in the order packet buffer high and low,
+lane 0 statistics and table, lane 1 statistics and table. The fixed set
+holds one of the eight reset patterns. One planted read-back fault of each
+design lies on a macro input pin (``u_lane1.u_stats.u_ram.u_macro/A_DIN[21]``
+stuck at 1), and the kit's model showed it in ``stats_q[21]``.
+
+The parallel simulation of the first complete pattern set found 8 bits in 2
+read-back patterns where the generator predicted 1 and the kit's flop model
+gave X. A clock gate's enable was unknown in the frame before the last
+pulse, so its flops saw an unknown clock, and although D equalled Q at the
+edge, the flop model turned Q unknown when D changed while that clock was
+high. The read-back simulation now takes an uncertain pulse as unknown, as
+the model does. No class changed, and every pattern then passed. The capture
+simulation keeps the exact rule, and every capture pattern passed the same
+check.
 
 Not checked or not covered:
 

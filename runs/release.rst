@@ -1,6 +1,79 @@
 Releases: sign-off of both designs and the hand-off
 ===================================================
 
+Release 1.2
+-----------
+
+Release 1.2 rests on a ``make signoff`` from a clean checkout of commit
+2ee03b6, outside the project's own folder, and a ``signoff run ...
+--release`` of each configuration on the build of that run, from a second
+checkout of the same commit beside the locked limits.
+
+Confirming run
+~~~~~~~~~~~~~~
+
+``make signoff`` rebuilt the frozen design (28 minutes to GDS), ran its
+sign-off beside the kit update and the ECO, and then the ECO's sign-off, in
+func, shift and capture::
+
+    SIGNOFF PASS pinega_hec: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 31 passed; not applicable: lock, rebuilt, levels
+
+The lock item had no locked limits to compare in that checkout, which lies
+outside the project's folder; the release runs below compared them. The
+frozen design's routed DEF is still release 1.0's::
+
+    DEF PASS build/flow/9_final.def equals release 1.0's routed DEF
+
+The own checks passed on both designs, the views were written and every
+views check passed (36 model and SDC checks)::
+
+    DEF PASS build/flow/9_final.def equals release 1.0's routed DEF
+    SCAN PASS resets: rst_n clears 656 cells and reg_rst_n 10, as described
+    SCAN PASS 8 chains, 3256 cycles at 40 ns
+    SWAP PASS 116102 instances, 6377 swapped by the table, nothing else changed
+    ok    moved cells: 26001 kept standard cells, 0 moved, 0 removed, 0.00% (limit 5.00%)
+    ECO PASS
+
+The stuck-at patterns of both designs were generated and simulated in the
+same run::
+
+    ATPG PASS pinega_hec test coverage 97.36% against at least 95.00%
+    ATPG PASS pinega_hec_eco test coverage 97.36% against at least 95.00%
+    PATTERNS PASS 321 of 4150 patterns of pinega_hec, 1232449 bits compared, 25.9 min on 7 processes
+    PATTERNS PASS 321 of 4138 patterns of pinega_hec_eco, 1239590 bits compared, 26.3 min on 7 processes
+    PARALLEL PASS 4149 of 4150 patterns of pinega_hec (capture 2565, readback 1576, reset 8), 16782955 bits compared, 2.5 min on 7 processes
+    PARALLEL PASS 4137 of 4138 patterns of pinega_hec_eco (capture 2550, readback 1579, reset 8), 16737901 bits compared, 2.6 min on 7 processes
+    PLANTED PASS 20 faults, 8 of them detected by readback patterns only, 1 on a macro input pin
+    PLANTED PASS 20 faults, 8 of them detected by readback patterns only, 1 on a macro input pin
+
+Both pattern files equal, byte for byte, those of a development run of the
+same code on the same netlists. ``make signoff`` ended with status 0 after
+146 minutes, 43 more than release 1.1's, most of them in the pattern
+generation (17 minutes a design) and the fixed set (26 minutes). The serial
+bench of that commit pulses the clocks for 0.05 ns (Integration, Scan
+checks); the parallel bench keeps the tester's 20 ns.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/pinega_hec.toml --release`` and
+``signoff run signoff/pinega_hec_eco.toml --release`` ran on the build of
+that ``make signoff`` run, from a checkout of commit 2ee03b6 beside the
+locked limits, each into its own output folder. They took 18 and 16 minutes
+side by side::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 129 s
+    PASS  record       19 of 19 items passed, 0 s
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS pinega_hec: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 32 passed; not applicable: rebuilt, levels
+
+Both reports carry ``"release": true`` and nothing not run. The kit's extra
+DRC rules are left out of a release run of a design this size by the
+command itself, so they were not run for either design.
+
 Release 1.1
 -----------
 

@@ -18,29 +18,27 @@ review in [doc/design_review.rst](doc/design_review.rst) and the release
 notes in [doc/release.rst](doc/release.rst). The runs of the flow and the
 ECO are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** Release 1.1 adds a capture mode, timing models for each
-mode and corner, a chain description and stuck-at patterns to both designs.
-`make signoff` on a clean checkout of commit a339c6d built the frozen
-design, the kit copy and the ECO, and gave SIGNOFF PASS for `pinega_hec` on
-the installed kit (31 checks) and for `pinega_hec_eco` on the updated kit
-(32 checks), each in the modes func, shift and capture. The project's own
-checks, the views checks, the pattern simulation and the planted faults
-passed on both designs. The stuck-at test coverage of 93.58% misses its 95%
-target on both, which is the one failure of that run and is listed below.
-`signoff run --release` passed on the ECO's configuration of a339c6d. The
-frozen configuration's release run on a339c6d failed on one of its new
-views faults, whose copy of the project lacked the sign-off run. Commit
-c206b0d moves the views checks onto a copy of the run kept beside the
-views, and the frozen configuration of c206b0d passed `--release` on the
-same build (runs/release.rst).
-Nothing stands in `signoff/pending`. The releases are described in
+**Sign-off.** Release 1.2 raises the stuck-at test coverage of both
+designs from 93.58% to 97.36% with memory read-back patterns, a stated
+scan-in fill and a cross-clock rule in the chain flush. It changes only the
+pattern generator, the test protocol, the pattern simulation and their
+documents; the RTL, the flow, the constraints and both databases are those
+of release 1.1. `make signoff` on a clean checkout of commit 2ee03b6
+rebuilt the frozen design, the kit copy and the ECO, and gave SIGNOFF PASS
+for `pinega_hec` on the installed kit and for `pinega_hec_eco` on the
+updated kit, each in the modes func, shift and capture. Every own check,
+views check, pattern generation, pattern simulation and planted-fault check
+of that run passed, and `signoff run --release` then passed for both
+configurations on its build (runs/release.rst).
+Nothing stands in `signoff/pending`: the one own check that release 1.1
+missed, the coverage target, is met. The releases are described in
 doc/release.rst.
 
 ## Targets and results
 
 The frozen design is timed on the installed kit and the ECO on the updated
 kit copy. Every figure comes from that `make signoff` run on commit
-a339c6d, whose sign-off figures equal those recorded in
+2ee03b6, whose sign-off figures equal those recorded in
 [runs/signoff.csv](runs/signoff.csv), except the latency, which
 `make latency` measures on the RTL. The frozen design's routed DEF is the
 same file as release 1.0's. The ECO's record is [runs/eco.rst](runs/eco.rst)
@@ -59,9 +57,12 @@ and the patterns' record [runs/atpg.rst](runs/atpg.rst).
 | register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | met |
 | setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | +0.369 / +1.375 / +1.900 ns | met |
 | hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | met |
-| setup slack, shift, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
+| recovery slack, func, slow / typical / fast | at least 0 | +3.916 / +5.687 / +6.702 ns | +4.476 / +6.025 / +6.913 ns | met |
+| setup slack, shift, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | met |
+| recovery slack, shift, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
 | hold slack, shift, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.210 / +0.113 / +0.050 ns | met |
-| setup slack, capture, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
+| setup slack, capture, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | met |
+| recovery slack, capture, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
 | hold slack, capture, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | met |
 | port skew against the mean arrival | 300 ps | 162 ps | 156 ps | met |
 | core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.947 / 1.235 / 0.834 ns | recorded |
@@ -85,12 +86,13 @@ and the patterns' record [runs/atpg.rst](runs/atpg.rst).
 | models' worst pessimism by port group: reset, residual, packet, register, scan | reported; above 0.3 ns explained | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.001, 0.002, 0.003 ns | met |
 | views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 1.9 ps | within 4.0 ps | met |
 | chain description and scan shift, all eight chains | cell order and resets as described | 8 of 8, both resets clear the listed cells | 8 of 8, same | met |
-| chain test (flush, pattern 0) | fault-simulated in shift | 35,602 faults detected | 35,602 | recorded |
-| stuck-at faults, collapsed: capture, redundant, tied, test_mode, macro, aborted | by class | 97,187, 1,201, 4,870, 32, 6,797, 2,312 of 148,001 | same of 148,001 | recorded |
-| stuck-at test coverage (fault coverage) | at least 95% | 93.58% (89.72%) | 93.58% (89.72%) | missed |
-| stuck-at patterns | | 2,574 | 2,559 | recorded |
-| patterns in the gate simulator | every unmasked bit | first 128, 548,137 bits, none differ | first 128, 547,881 bits, none differ | met |
-| planted detected faults seen by the pattern simulation | 20 of 20 | 20 of 20 | 20 of 20 | met |
+| chain test (flush, pattern 0) | fault-simulated in shift, fill and scan-in stated | 35,876 faults detected | 35,876 | recorded |
+| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,194, 5,086, 1,199, 4,870, 32, 1,754, 1,990 of 148,001 | 97,194, 5,077, 1,199, 4,870, 32, 1,754, 1,999 of 148,001 | recorded |
+| stuck-at test coverage (fault coverage) | at least 95% | 97.36% (93.35%) | 97.36% (93.34%) | met |
+| stuck-at patterns: flush, capture and reset, read-back | | 1, 2,573, 1,576 | 1, 2,558, 1,579 | recorded |
+| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,232,449 bits, none differ | 1, 256 (all six macros), 64; 1,239,590 bits, none differ | met |
+| every pattern in the gate simulator, parallel load | every unmasked bit | 4,149 of 4,150 (all but the flush); 16,782,955 bits, none differ | 4,137 of 4,138; 16,737,901 bits, none differ | met |
+| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_DIN[21]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | met |
 | record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | met |
 
 ## What is closed and what is open
@@ -102,7 +104,8 @@ GDS, the late kit update applied by script and carried through by ECO on the
 frozen database with hold repaired in every mode, both designs signed off
 from one clean `make signoff`, the release runs, the hand-off views of both
 designs with one-sided model checks and SDC checks, the chain description,
-and the stuck-at patterns with their gate simulation. Three mutants can
+and the stuck-at patterns with memory read-back, above the coverage target
+on both designs, with their gate simulation. Three mutants can
 survive and cannot change an output (tb/README.rst says why).
 
 Open or limited:
@@ -115,16 +118,19 @@ Open or limited:
   change. The ECO's frozen comparison therefore starts from its swap stage,
   and the project's own `scripts/check_swap.py` holds that stage to the
   frozen database (runs/eco.rst).
-- Stuck-at test coverage is 93.58% on both designs against a 95% target
-  (`make atpg` fails on it). The largest classes left are 6,797 faults
-  blocked by the SRAMs, whose outputs read as unknown since no pattern
-  writes a word and reads it back, and 2,312 scan-enable faults that the
-  chain flush cannot settle. Read-back patterns over three pulses, with an
-  SRAM model in the generator, would reach most of the first class; a
-  test-mode bypass around each SRAM would too, but it is an RTL change
-  (runs/atpg.rst).
-- `make signoff` simulates the first 128 of about 2,570 patterns of each
-  design at gate level, without SDF.
+- The stuck-at patterns leave 1,754 faults in the macro class on each
+  design (mask pins stuck at 0, tied BIST pins, enables that stop every
+  write, and 383 address faults whose problems were unsatisfiable) and
+  about 1,990 aborted, 1,865 of them on scan enable, where a flop that takes
+  D while shifting mostly feeds back its own unknown power-up value through
+  later cells of its chain (runs/atpg.rst).
+- The gate simulation shifts only a fixed set of the patterns through the
+  chains (the flush, 256 read-back and 64 other patterns); the rest are
+  simulated with a parallel load, which forces each flop model's data net.
+  It has no SDF and checks logic and protocol only. The read-back simulation
+  takes an uncertain clock pulse as unknown, as the kit's flop model does,
+  while the capture simulation keeps the exact rule; the parallel
+  simulation of every capture pattern matched.
 - The ECO's views SDC reads the function mode's fast-corner setup 4.0 ps
   from sign-off against its 5 ps limit. No chip-level run has read the views.
 
@@ -150,7 +156,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 | `make views` | GDS, LEF, a Liberty model for each mode and corner, SPEF, netlists, the SDC of each mode and the chain description of both designs under `build/views` |
 | `make views-check` | for each design: SPEF against the sign-off extraction, the abstract against the routed database, each mode's and corner's model against flat timing (one-sided), each mode's SDC against the sign-off run; tables in `build/views/NAME/check/summary.txt` |
 | `make atpg`, `make atpg-selftest` | stuck-at patterns and fault classes of both designs under `build/atpg`; the generator on a small netlist with known answers |
-| `make pattern-sim-NAME`, `make planted-NAME` | the patterns simulated on the routed netlist; twenty detected faults planted in copies of it |
+| `make pattern-sim-NAME`, `make pattern-load-NAME`, `make planted-NAME` | a fixed set of the patterns shifted through the routed netlist; every pattern with a parallel load; twenty detected faults planted in copies of it |
 | `make chains-NAME` | the chain description of a design from its routed database |
 | `make cases` | regenerates `tests/cases` from the model |
 
