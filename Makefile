@@ -10,11 +10,15 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 # the flow reads the functional constraints only; the test modes' files start no flow stage
 FLOW_CONSTRAINTS := constraints/func.sdc constraints/clocks.tcl constraints/crossings.tcl constraints/ports.tcl
 
+# a derivative's configuration of the flow's settings (flow/settings.tcl)
+FLOW_CONFIG ?=
+
 export RTL_FILES
 export FLOW_DIR := $(FLOW)
+export FLOW_CONFIG
 
-.PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image \
-	layout-image clock-report signoff test-patterns frozen-def frozen-checks eco-checks clean-flow FORCE
+.PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image compact-checks \
+	layout-image compact-images clock-report signoff test-patterns frozen-def frozen-checks eco-checks clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 scan: $(FLOW)/2_scan.odb
@@ -36,7 +40,7 @@ settings_of = awk -v stage="$(1)" '/^\# /{section = substr($$0, 3)} !section || 
 define stamp
 $(STAMPS)/$(1).sum: $(3) flow/settings.tcl FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(3) > $$@.new
+	@sha256sum $(3) $(FLOW_CONFIG) > $$@.new
 	@$$(call settings_of,$(2)) | sha256sum >> $$@.new
 	@echo "$(4)" | sha256sum >> $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
@@ -51,7 +55,7 @@ $(eval $(call stamp,cts,clock tree,flow/cts.tcl flow/common.tcl $(FLOW_CONSTRAIN
 $(eval $(call stamp,grt,global route,flow/global_route.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/6_cts.odb))
 $(eval $(call stamp,route,detailed route,flow/route.tcl flow/extract.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/7_grt.odb))
 $(eval $(call stamp,final,finishing,flow/final.tcl flow/common.tcl $(FLOW_CONSTRAINTS) $(FLOW)/8_route.odb))
-$(eval $(call stamp,gds,finishing,scripts/stream_gds.py $(FLOW)/9_final.def))
+$(eval $(call stamp,gds,finishing,scripts/stream_gds.py $(FLOW)/9_final.def,$(STREAM_KIT)))
 
 define run
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
@@ -91,8 +95,10 @@ $(FLOW)/9_final.odb $(FLOW)/9_final.def $(FLOW)/9_final.v &: $(STAMPS)/final.sum
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
-STREAM_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_VIEWS)/lef/%.lef)
-STREAM_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_VIEWS)/gds/%.gds)
+# the cells' views come from the kit that the flow used
+STREAM_KIT ?= $(KIT)
+STREAM_LEFS = $(STREAM_KIT)/lef/sg13g2_tech.lef $(STREAM_KIT)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM_VIEWS)/lef/%.lef)
+STREAM_GDS = $(STREAM_KIT)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_VIEWS)/gds/%.gds)
 # the SRAM libraries carry empty bit-cell placeholders
 EMPTY_CELLS := RM_IHPSG13_[12]P_BITKIT_.*
 
@@ -100,6 +106,18 @@ $(FLOW)/9_final.gds: $(STAMPS)/gds.sum
 	$(call run,klayout -zz -rd tech=$(KIT)/sg13g2.lyt -rd map=$(KIT)/sg13g2.map \
 		-rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd source=$(FLOW)/9_final.def \
 		-rd top=pinega_hec -rd out=$@ -rd empty='$(EMPTY_CELLS)' -r scripts/stream_gds.py,10_gds)
+	@! grep -m 3 'Invalid via name\|not found' $(FLOW)/logs/10_gds.log || { rm -f $@; exit 1; }
+
+# The compact derivative (release 1.3): the same scripts with its own
+# configuration, on the updated kit copy, in a folder of its own. make
+# compact-STAGE runs the flow through that stage.
+COMPACT ?= build/compact
+COMPACT_CONFIG := flow/pinega_hec_compact.tcl
+COMPACT_STAGES := synth scan floorplan pdn place cts grt route final gds
+
+.PHONY: $(COMPACT_STAGES:%=compact-%)
+$(COMPACT_STAGES:%=compact-%): compact-%: kit-update
+	$(MAKE) $* FLOW=$(COMPACT) FLOW_CONFIG=$(COMPACT_CONFIG) STREAM_KIT=$(abspath $(KIT_UPDATE))
 
 check-floorplan:
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py $(FLOW)/3_floorplan.odb $(FLOW)/5_place.odb
@@ -110,42 +128,61 @@ image:
 layout-image: $(FLOW)/9_final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl
 
+# the derivative's routed layout and the congestion map of its trial global
+# route, for doc/floorplan.rst; the map's numbers go beside it as CSV
+compact-images:
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(COMPACT) FLOW_CONFIG=$(COMPACT_CONFIG) IMAGE=doc/images/compact_layout.png \
+		$(OPENROAD) -no_init -no_splash -exit flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(COMPACT) FLOW_CONFIG=$(COMPACT_CONFIG) IMAGE=$(COMPACT)/reports/congestion.png \
+		$(OPENROAD) -gui -no_init -no_splash -exit flow/congestion_image.tcl
+	cp $(COMPACT)/reports/congestion.png doc/images/compact_congestion.png
+
 clock-report:
 	for corner in slow fast; do \
 		CLOCK_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl || exit 1; \
 	done
 
-# A whole sign-off run from a clean build of the frozen design and its ECO,
-# then the project's own checks on both. The frozen design's run goes beside
-# the kit update and the ECO. Every part runs, and the target fails if any
-# of them did.
-SIGNOFF_THREADS ?= 6
+# A whole sign-off run from a clean build of the frozen design, its ECO and
+# the compact derivative, then the project's own checks on all three. The
+# derivative's flow runs beside the frozen design's, and each sign-off run
+# starts once its layout is built. Every part runs, and the target fails if
+# any of them did.
+SIGNOFF_THREADS ?= 5
 
 signoff:
-	rm -rf $(FLOW) $(ECO) $(ECO_KIT)
-	$(MAKE) gds
+	rm -rf $(FLOW) $(ECO) $(ECO_KIT) $(COMPACT)
+	$(MAKE) kit-update
 	status=0; \
-	$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j $(SIGNOFF_THREADS) \
-		> build/signoff_pinega_hec.log 2>&1 & frozen=$$!; \
-	{ $(MAKE) kit-update eco && $(SIGNOFF) run signoff/pinega_hec_eco.toml -D flow=$(FLOW) -D eco=$(ECO) \
-		-D kit=$(ECO_KIT) -j $(SIGNOFF_THREADS); } > build/signoff_pinega_hec_eco.log 2>&1 || status=1; \
-	wait $$frozen || status=1; \
-	tail -n 4 build/signoff_pinega_hec.log build/signoff_pinega_hec_eco.log; \
-	$(MAKE) -k frozen-checks eco-checks || status=1; \
+	{ $(MAKE) compact-gds && $(SIGNOFF) run signoff/pinega_hec_compact.toml -D compact=$(COMPACT) \
+		-D kit=$(KIT_UPDATE) -j $(SIGNOFF_THREADS); } > build/signoff_pinega_hec_compact.log 2>&1 & compact=$$!; \
+	if $(MAKE) gds; then \
+		$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j $(SIGNOFF_THREADS) \
+			> build/signoff_pinega_hec.log 2>&1 & frozen=$$!; \
+		{ $(MAKE) eco && $(SIGNOFF) run signoff/pinega_hec_eco.toml -D flow=$(FLOW) -D eco=$(ECO) \
+			-D kit=$(ECO_KIT) -j $(SIGNOFF_THREADS); } > build/signoff_pinega_hec_eco.log 2>&1 || status=1; \
+		wait $$frozen || status=1; \
+	else \
+		status=1; \
+	fi; \
+	wait $$compact || status=1; \
+	tail -n 4 build/signoff_pinega_hec.log build/signoff_pinega_hec_eco.log build/signoff_pinega_hec_compact.log; \
+	$(MAKE) -k frozen-checks eco-checks compact-checks || status=1; \
 	$(MAKE) views views-check || status=1; \
 	$(MAKE) test-patterns || status=1; \
 	exit $$status
 
-# Stuck-at patterns of both designs, a fixed set of them shifted through each
+# Stuck-at patterns of each design, a fixed set of them shifted through each
 # routed netlist side by side, every pattern with a parallel load, and faults
 # planted in copies of it. Every part runs; the coverage target is judged by
 # atpg-%, and the patterns are simulated even when it is missed.
+PATTERN_DESIGNS := pinega_hec pinega_hec_eco pinega_hec_compact
+
 test-patterns:
 	status=0; \
-	$(MAKE) -j 2 -k atpg-pinega_hec atpg-pinega_hec_eco ATPG_THREADS=7 || status=1; \
-	$(MAKE) -j 2 -k pattern-sim-pinega_hec pattern-sim-pinega_hec_eco || status=1; \
-	$(MAKE) -j 2 -k pattern-load-pinega_hec pattern-load-pinega_hec_eco || status=1; \
-	$(MAKE) -j 2 -k planted-pinega_hec planted-pinega_hec_eco || status=1; \
+	$(MAKE) -j 3 -k $(PATTERN_DESIGNS:%=atpg-%) ATPG_THREADS=5 || status=1; \
+	$(MAKE) -j 3 -k $(PATTERN_DESIGNS:%=pattern-sim-%) PATTERN_JOBS=5 || status=1; \
+	$(MAKE) -j 3 -k $(PATTERN_DESIGNS:%=pattern-load-%) PATTERN_JOBS=5 || status=1; \
+	$(MAKE) -j 3 -k $(PATTERN_DESIGNS:%=planted-%) || status=1; \
 	exit $$status
 
 # The routed DEF of release 1.0, built from commit 7d2aee0. The flow's
@@ -180,13 +217,27 @@ eco-checks:
 	$(MAKE) scan-shift SCAN_DB=$(ECO)/4_final.odb SCAN_LIBERTY=$(ECO_KIT)/lib SCAN_DESIGN=pinega_hec_eco || status=1; \
 	exit $$status
 
+# The derivative's own checks. Its RTL is the released one, so latency and
+# the table reset simulation, which read RTL signals, run once for all.
+compact-checks:
+	status=0; \
+	$(MAKE) -k check-floorplan-compact kit-check-compact || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(COMPACT)/9_final.v CHECKS=$(CHECKS)/compact || status=1; \
+	$(MAKE) table-drivers NETLIST=$(COMPACT)/9_final.v FLOW_CONFIG=$(COMPACT_CONFIG) || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(COMPACT)/9_final.odb SCAN_LIBERTY=$(KIT_UPDATE)/lib \
+		SCAN_DESIGN=pinega_hec_compact SCAN_OUT=build/scan_shift/compact_9_final || status=1; \
+	exit $$status
+
 ci-flow:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(COMPACT)
 	$(MAKE) place
 	$(MAKE) table-drivers
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift
 	$(SIGNOFF) run signoff/pinega_hec.toml --early $(FLOW)/5_place.odb
+	$(MAKE) compact-place
+	$(MAKE) check-floorplan-compact
+	$(MAKE) kit-check-compact KIT_CHECK_THROUGH=place
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -230,10 +281,11 @@ table-drivers:
 	@grep -v '^$$' $(NETLIST).tables.log | tail -n 6
 	@tail -n 1 $(NETLIST).tables.log | grep -q '^TABLES PASS'
 
-# both sign-off configurations read, nothing run
+# every sign-off configuration read, nothing run
 config-check:
 	$(SIGNOFF) validate signoff/pinega_hec.toml
 	$(SIGNOFF) validate signoff/pinega_hec_eco.toml
+	$(SIGNOFF) validate signoff/pinega_hec_compact.toml
 
 # The one-sided model comparison on recorded reports of the frozen design:
 # release 1.1's func slow model passes and release 1.0's must fail.
@@ -256,3 +308,4 @@ include eco/eco.mk
 include eco/checks.mk
 include scripts/views.mk
 include atpg/atpg.mk
+include scripts/checks.mk

@@ -1,8 +1,8 @@
-# stuck-at patterns and fault simulation of both designs
+# stuck-at patterns and fault simulation of each design
 ATPG ?= build/atpg
 ATPG_THREADS ?= 4
 ATPG_SEED ?= 12345
-ATPG_DESIGNS := pinega_hec pinega_hec_eco
+ATPG_DESIGNS := pinega_hec pinega_hec_eco pinega_hec_compact
 ATPG_SOURCES := $(wildcard atpg/*.cpp atpg/*.h)
 ATPG_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 ATPG_MACROS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")

@@ -59,11 +59,12 @@ u_buffer.u_ram_low.u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist   south-east   
 
 Every macro has a 40 um halo, and the rows under each macro and its halo are
 removed. Two 2P macros and one 1P macro take 1787.62 um of each edge, which
-leaves gaps of 76.3 and 76.8 um between neighbours, so the halos of
-neighbouring macros already cover them. Every gap whose free width between
-halos is under 60 um also carries a soft placement blockage, because logic
-placed in such a channel jams the routing at its mouth. The middle band is
-838.6 um tall between the macro rows and 758.6 um between their halos.
+leaves gaps of 68.1 and 68.2 um between neighbours (and 0.4 um at the east
+core edge), so the halos of neighbouring macros already cover them. Every gap
+whose free width between halos is under 60 um also carries a soft placement
+blockage, because logic placed in such a channel jams the routing at its
+mouth. The middle band is 827.3 um tall between the macro rows and 747.3 um
+between their halos.
 
 Pins
 ----
@@ -227,7 +228,9 @@ clean build, runs the floorplan check and the early sign-off run. The flow
 itself stops on a constraint that names nothing, on a macro off the grid,
 outside the core or overlapping another, on a supply pin left off the grid,
 and on any endpoint that ``check_setup`` finds unconstrained. The floorplan
-check holds the floorplan and placed databases to these targets:
+check reads its targets from the flow's settings, with a derivative's
+configuration applied, and holds the floorplan and placed databases to them.
+For this design they are:
 
 * starting utilization within one point of 52%
 * a 3:2 die and the core margins above

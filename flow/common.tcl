@@ -3,9 +3,9 @@ proc read_libraries {corners} {
     set suffix {slow slow_1p08V_125C fast fast_1p32V_m55C}
     define_corners {*}$corners
     foreach corner $corners {
-        read_liberty -corner $corner [set ${corner}_lib]
+        read_liberty -corner $corner [kit_file liberty [set ${corner}_lib]]
         foreach master $macro_masters {
-            read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $suffix $corner].lib
+            read_liberty -corner $corner [kit_file macro_liberty $sram_dir/lib/${master}_[dict get $suffix $corner].lib]
         }
     }
 }
@@ -58,7 +58,7 @@ proc read_corners {spef corners} {
 
 proc read_extracted {spef corners} {
     global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file [kit_file rules $platform_dir/rcx_patterns.rules]
     write_spef $spef
     read_corners $spef $corners
 }

@@ -5,7 +5,7 @@ set_thread_count $thread_count
 read_db $build_dir/5_place.odb
 read_libraries {slow fast}
 read_constraints constraints/func.sdc
-source $platform_dir/setRC.tcl
+source [kit_file layer_rc $platform_dir/setRC.tcl]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 

@@ -20,21 +20,29 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# The core corner is the first site and row at or beyond the margin. The die
-# height h solves (ratio h - width margins)(h - height margins) = core area,
-# and the core takes whole rows and sites inside the margins.
+# The core corner is the first site and row at or beyond the margin. Unless
+# the die is given, its height h solves (ratio h - width margins)(h - height
+# margins) = core area, and the core takes whole rows and sites inside the
+# margins.
 set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set margin_x [expr {$core_x + $core_margin}]
 set margin_y [expr {$core_y + $core_margin}]
-set a $aspect_ratio
-set b [expr {-($a * $margin_y + $margin_x)}]
-set c [expr {$margin_x * $margin_y - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {int(ceil(($die_height - $margin_y) / $row_height))}]
-set die_height [expr {$margin_y + $rows * $row_height}]
-set die_width [expr {$a * $die_height}]
-set sites [expr {int(floor(($die_width - $margin_x) / $site_width))}]
+if {[llength $die_size]} {
+    # a given die: whole rows and sites inside the margins
+    lassign $die_size die_width die_height
+    set rows [expr {int(floor(($die_height - $margin_y) / $row_height + 1e-9))}]
+    set sites [expr {int(floor(($die_width - $margin_x) / $site_width + 1e-9))}]
+} else {
+    set a $aspect_ratio
+    set b [expr {-($a * $margin_y + $margin_x)}]
+    set c [expr {$margin_x * $margin_y - $core_area}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set rows [expr {int(ceil(($die_height - $margin_y) / $row_height))}]
+    set die_height [expr {$margin_y + $rows * $row_height}]
+    set die_width [expr {$a * $die_height}]
+    set sites [expr {int(floor(($die_width - $margin_x) / $site_width))}]
+}
 set core_right [expr {$core_x + $sites * $site_width}]
 set core_top [expr {$core_y + $rows * $row_height}]
 
@@ -89,13 +97,23 @@ set macro_plan {
     *u_lane1*u_walker*u_macro   centre south
     *u_buffer*u_ram_low*u_macro east   south
 }
+set west_edge {}
 foreach {pattern column side} $macro_plan {
     set inst [find_macro $pattern]
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
     switch $column {
-        west { set x $core_x }
-        centre { set x [snap [expr {($core_x + $core_right - $width) / 2.0}] $core_x $site_width] }
+        west {
+            set x $core_x
+            dict set west_edge $side [expr {$x + $width}]
+        }
+        centre {
+            if {[dict exists $macro_gap_west $side]} {
+                set x [snap [expr {[dict get $west_edge $side] + [dict get $macro_gap_west $side]}] $core_x $site_width]
+            } else {
+                set x [snap [expr {($core_x + $core_right - $width) / 2.0}] $core_x $site_width]
+            }
+        }
         east { set x [snap [expr {$core_right - $width}] $core_x $site_width] }
     }
     if {$side eq "north"} {
@@ -127,12 +145,14 @@ foreach inst [macro_instances] {
     }
 }
 
-# keep-outs
+# keep-outs: the halo beside the neighbours in a row, and the band side's,
+# which the core edge on the other side makes the whole height
 set halo [dbu $macro_halo]
+set halo_band [dbu $macro_halo_band]
 foreach inst [macro_instances] {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    odb::dbBox_create $inst $halo $halo_band $halo $halo_band
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo_band
 
 # Put a soft blockage over every gap whose free width between halos is under
 # the channel limit, because logic placed there jams the routing at its mouth.

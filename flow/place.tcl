@@ -5,7 +5,7 @@ set_thread_count $thread_count
 read_db $build_dir/4_pdn.odb
 read_libraries {slow fast}
 read_constraints constraints/func.sdc
-source $platform_dir/setRC.tcl
+source [kit_file layer_rc $platform_dir/setRC.tcl]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -31,7 +31,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # global placement
-set placement_options [list -density $place_density -pad_left 1 -pad_right 1]
+set placement_options [list -density $place_density -pad_left $place_padding -pad_right $place_padding]
 if {$timing_driven} {
     lappend placement_options -timing_driven
 }

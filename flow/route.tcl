@@ -6,7 +6,7 @@ read_db $build_dir/7_grt.odb
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-source $platform_dir/setRC.tcl
+source [kit_file layer_rc $platform_dir/setRC.tcl]
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 

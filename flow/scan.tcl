@@ -2,10 +2,10 @@ source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $thread_count
 
-read_lef $tech_lef
-read_lef $cell_lef
+read_lef [kit_file lef $tech_lef]
+read_lef [kit_file lef $cell_lef]
 foreach master $macro_masters {
-    read_lef $sram_dir/lef/$master.lef
+    read_lef [kit_file macro_lef $sram_dir/lef/$master.lef]
 }
 read_libraries slow
 read_verilog $build_dir/1_synth.v

@@ -19,6 +19,13 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set thread_count 8
 
+# Every kit file that a stage reads goes through this, so that its log names
+# the file (scripts/check_kit.py reads those lines).
+proc kit_file {kind path} {
+    puts "KIT $kind [file normalize $path]"
+    return $path
+}
+
 # synthesis
 set clock_period_ps 8695
 set lane_module hec_lane
@@ -27,10 +34,18 @@ set lane_module hec_lane
 set plain_flops {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 
 # floorplan
+# The die follows from the utilization and the aspect ratio, unless die_size
+# gives it as {width height}.
 set target_utilization 0.52
 set aspect_ratio 1.5
+set die_size {}
 set core_margin 17.5
+# halo beside the macros of a row, and on their band side
 set macro_halo 40.0
+set macro_halo_band 40.0
+# The centre macro of a row sits at the core's centre, unless this dict gives
+# the gap west of it in um, by row (north, south).
+set macro_gap_west {}
 set channel_limit 60.0
 set site_width 0.48
 set row_height 3.78
@@ -53,6 +68,8 @@ set macro_strap_pitch 20.0
 
 # placement
 set place_density 0.60
+# sites of padding on each side of a cell in global placement
+set place_padding 1
 set timing_driven 1
 set port_buffer sg13g2_buf_2
 set core_chains 7
@@ -102,3 +119,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # views
 set view_cap_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+
+# derivative
+# A derivative's configuration, which FLOW_CONFIG names, sets its own figures
+# after these, under the same names.
+if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {
+    source $::env(FLOW_CONFIG)
+}

@@ -2,9 +2,9 @@ yosys -import
 source flow/settings.tcl
 
 # libraries
-read_liberty -lib -overwrite $slow_lib
+read_liberty -lib -overwrite [kit_file liberty $slow_lib]
 foreach master $macro_masters {
-    read_liberty -lib $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -lib [kit_file macro_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib]
 }
 
 # design

@@ -1,19 +1,15 @@
+import json
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
 import odb
 
-UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT_RATIO = 1.5
-CORE_MARGIN = 17.5
-ROW_HEIGHT = 3.78
-HALO = 40.0
-CHANNEL_LIMIT = 60.0
-CORE_CHAINS = 7
-SIGNAL_TOP_LAYER = "Metal5"
 SUPPLY_LAYER = "TopMetal2"
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 MACROS = {
     "u_lane0.u_stats.": ("north", "west", "R0"),
@@ -22,6 +18,22 @@ MACROS = {
     "u_lane1.u_stats.": ("south", "west", "MX"),
     "u_lane1.u_walker.": ("south", "centre", "MX"),
     "u_buffer.u_ram_low.": ("south", "east", "MX"),
+}
+
+# figures taken from the flow's settings, by kind
+FIGURES = {
+    "target_utilization": "number",
+    "aspect_ratio": "number",
+    "die_size": "numbers",
+    "core_margin": "number",
+    "row_height": "number",
+    "macro_halo": "number",
+    "macro_halo_band": "number",
+    "macro_gap_west": "pairs",
+    "channel_limit": "number",
+    "track_pitch_x": "number",
+    "signal_layers": "word",
+    "core_chains": "number",
 }
 
 failures = []
@@ -33,9 +45,57 @@ def check(condition, message):
         failures.append(message)
 
 
+def read_settings(flow_dir):
+    script = "source flow/settings.tcl\n" \
+        f"foreach name {{{' '.join(FIGURES)}}} {{\n" \
+        "    puts \"FIGURE $name [concat [set $name]]\"\n" \
+        "}\n"
+    environment = dict(os.environ, FLOW_DIR=flow_dir)
+
+    # tclsh reading commands from its input carries on after an error, so the
+    # script goes through a file, where the first error stops it.
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl") as stream:
+        stream.write(script)
+        stream.flush()
+        try:
+            result = subprocess.run(["tclsh", stream.name], capture_output=True, text=True,
+                                    cwd=REPOSITORY, env=environment, timeout=60)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            sys.exit(f"FAIL  cannot read the flow settings: {error}")
+    if result.returncode != 0:
+        sys.exit(f"FAIL  cannot read the flow settings: {result.stderr.strip()}")
+
+    settings = {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if len(words) < 2 or words[0] != "FIGURE" or words[1] not in FIGURES:
+            continue
+        name, values = words[1], words[2:]
+        try:
+            kind = FIGURES[name]
+            if kind == "number" and len(values) == 1:
+                settings[name] = float(values[0])
+            elif kind == "numbers":
+                settings[name] = [float(value) for value in values]
+            elif kind == "pairs" and len(values) % 2 == 0:
+                settings[name] = {values[i]: float(values[i + 1]) for i in range(0, len(values), 2)}
+            elif kind == "word" and len(values) == 1:
+                settings[name] = values[0]
+        except ValueError:
+            pass
+        if name not in settings:
+            sys.exit(f"FAIL  cannot parse the flow setting: {line}")
+    missing = [name for name in FIGURES if name not in settings]
+    if missing:
+        sys.exit(f"FAIL  the flow settings lack {missing}")
+    if settings["die_size"] and len(settings["die_size"]) != 2:
+        sys.exit(f"FAIL  die_size {settings['die_size']} is not width and height")
+    return settings
+
+
 def load(path):
     if not os.path.exists(path):
-        sys.exit(f"{path} is missing")
+        sys.exit(f"FAIL  {path} is missing")
     database = odb.dbDatabase.create()
     return odb.read_db(database, path).getChip().getBlock()
 
@@ -52,33 +112,46 @@ def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
-def check_outline(block):
+def check_outline(block, settings):
     die = box(block, block.getDieArea())
     core = box(block, block.getCoreArea())
     width = die[2] - die[0]
     height = die[3] - die[1]
-    check(abs(width / height - ASPECT_RATIO) < 0.001 and width > height,
-          f"die {width:.2f} x {height:.2f} um is 3:2, long side east-west")
+    if settings["die_size"]:
+        target_width, target_height = settings["die_size"]
+        check(abs(width - target_width) < 0.001 and abs(height - target_height) < 0.001 and width > height,
+              f"die {width:.2f} x {height:.2f} um is exactly {target_width:.2f} x {target_height:.2f} um, "
+              "long side east-west")
+    else:
+        ratio = settings["aspect_ratio"]
+        check(abs(width / height - ratio) < 0.001 and width > height,
+              f"die {width:.2f} x {height:.2f} um has the aspect ratio {ratio:g}, long side east-west")
+    margin = settings["core_margin"]
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
-    check(all(CORE_MARGIN - 0.001 <= margin < CORE_MARGIN + ROW_HEIGHT for margin in margins),
-          "core margins " + ", ".join(f"{margin:.2f}" for margin in margins) + " um")
+    check(all(margin - 0.001 <= value < margin + settings["row_height"] for value in margins),
+          "core margins " + ", ".join(f"{value:.2f}" for value in margins) + " um")
 
 
-def check_utilization(block):
+def check_utilization(block, settings):
     core = box(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
                for inst in block.getInsts())
     utilization = 100.0 * used / core_area
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"starting utilization {utilization:.2f}% (cells and macros over the core)")
+    target = 100.0 * settings["target_utilization"]
+    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"starting utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE:g} point of {target:g}% "
+          "(cells and macros over the core)")
 
 
-def check_macros(block):
+def check_macros(block, settings):
     core = box(block, block.getCoreArea())
     found = macros(block)
     check(len(found) == len(MACROS), f"{len(found)} macros")
     centre_x = (core[0] + core[2]) / 2.0
+    halo = settings["macro_halo"]
+    halo_band = settings["macro_halo_band"]
+    west_edges = {}
     for prefix, (side, column, orientation) in MACROS.items():
         matches = [inst for inst in found if inst.getName().startswith(prefix)]
         if len(matches) != 1:
@@ -89,20 +162,30 @@ def check_macros(block):
         on_side = y1 > core[3] - 5.0 if side == "north" else abs(y0 - core[1]) < 0.01
         if column == "west":
             in_column = abs(x0 - core[0]) < 0.01
+            west_edges[side] = x1
+            place = column
         elif column == "east":
             in_column = core[2] - x1 < 1.0
+            place = column
+        elif side in settings["macro_gap_west"]:
+            gap = settings["macro_gap_west"][side]
+            in_column = side in west_edges and abs(x0 - west_edges[side] - gap) < 1.0
+            place = f"centre, {gap:g} um east of the west macro"
         else:
             in_column = abs((x0 + x1) / 2.0 - centre_x) < 1.0
+            place = "centre"
         check(on_side and in_column and inst.getOrient() == orientation,
-              f"{inst.getName()} {side} {column} {inst.getOrient()}")
+              f"{inst.getName()} {side} {place} {inst.getOrient()}")
         grid = block.getTech().getManufacturingGrid()
         location = inst.getLocation()
         check(location[0] % grid == 0 and location[1] % grid == 0 and inst.getPlacementStatus() == "FIRM",
               f"{inst.getName()} fixed on the manufacturing grid")
-        halo = inst.getHalo()
-        widths = [microns(block, value) for value in (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax())] \
-            if halo is not None else []
-        check(widths and all(abs(width - HALO) < 0.01 for width in widths), f"{inst.getName()} halo {widths}")
+        keepout = inst.getHalo()
+        widths = [microns(block, value) for value in (keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax())] \
+            if keepout is not None else []
+        expected = [halo, halo_band, halo, halo_band]
+        check(len(widths) == 4 and all(abs(width - target) < 0.01 for width, target in zip(widths, expected)),
+              f"{inst.getName()} halo {widths}, {halo:g} um in the row and {halo_band:g} um on the band side")
     for first in found:
         for second in found:
             if first == second:
@@ -113,7 +196,7 @@ def check_macros(block):
                   f"{first.getName()} clear of {second.getName()}")
 
 
-def check_channels(block):
+def check_channels(block, settings):
     soft = [box(block, blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
     found = macros(block)
     for first in found:
@@ -122,7 +205,7 @@ def check_channels(block):
             b = box(block, second.getBBox())
             if a[2] > b[0] or min(a[3], b[3]) <= max(a[1], b[1]):
                 continue
-            if b[0] - a[2] - 2.0 * HALO >= CHANNEL_LIMIT:
+            if b[0] - a[2] - 2.0 * settings["macro_halo"] >= settings["channel_limit"]:
                 continue
             covered = any(s[0] <= a[2] + 0.01 and s[2] >= b[0] - 0.01 for s in soft)
             check(covered, f"soft blockage between {first.getName()} and {second.getName()}")
@@ -137,41 +220,55 @@ def pin_centre(block, name):
     return (x0 + x1) / 2.0, (y0 + y1) / 2.0, shapes[0]
 
 
-def check_pins(block):
+def check_pins(block, settings):
     die = box(block, block.getDieArea())
     by_name = {inst.getName(): box(block, inst.getBBox()) for inst in macros(block)}
 
     def macro(prefix):
         return next(value for name, value in by_name.items() if name.startswith(prefix))
 
+    def ports(pattern):
+        return [bterm.getName() for bterm in block.getBTerms()
+                if bterm.getSigType() not in ("POWER", "GROUND") and re.fullmatch(pattern, bterm.getName())]
+
+    # A south window between two macros is widened about its centre to two
+    # tracks for each of its pins and four more, as the floorplan does.
+    def south_window(pattern, west, east):
+        needed = 2.0 * settings["track_pitch_x"] * (len(ports(pattern)) + 4)
+        centre = (west + east) / 2.0
+        half = max(east - west, needed) / 2.0
+        return lambda x, y: y <= die[1] + 1.0 and centre - half - 1.0 <= x <= centre + half + 1.0
+
     clock_y = pin_centre(block, "clk")[1]
-    middle = (macro("u_lane1.u_stats.")[3] + macro("u_lane0.u_stats.")[1]) / 2.0
+    band_bottom = macro("u_lane1.u_stats.")[3]
+    band_top = macro("u_lane0.u_stats.")[1]
+    middle = (band_bottom + band_top) / 2.0
     groups = [
         ("clk rst_n west centre", r"clk|rst_n",
          lambda x, y: x <= die[0] + 1.0 and abs(y - middle) < 20.0),
         ("res0_* west upper half", r"res0_.*",
-         lambda x, y: x <= die[0] + 1.0 and y > clock_y),
+         lambda x, y: x <= die[0] + 1.0 and clock_y < y <= band_top),
         ("res1_* west lower half", r"res1_.*",
-         lambda x, y: x <= die[0] + 1.0 and y < clock_y),
+         lambda x, y: x <= die[0] + 1.0 and band_bottom <= y < clock_y),
         ("pkt_* east centre", r"pkt_.*",
-         lambda x, y: x >= die[2] - 1.0 and abs(y - middle) < (die[3] - die[1]) / 4.0),
+         lambda x, y: x >= die[2] - 1.0 and abs(y - middle) <= (band_top - band_bottom) / 4.0 + 1.0),
         ("reg_* south between the lane 1 table and the low buffer", r"reg_.*",
-         lambda x, y: y <= die[1] + 1.0 and macro("u_lane1.u_walker.")[2] - HALO <= x <= macro("u_buffer.u_ram_low.")[0] + HALO),
-        ("scan and test pins south", r"scan_.*|test_mode",
-         lambda x, y: y <= die[1] + 1.0),
+         south_window(r"reg_.*", macro("u_lane1.u_walker.")[2], macro("u_buffer.u_ram_low.")[0])),
+        ("scan_* test_mode south between the lane 1 statistics and table", r"scan_.*|test_mode",
+         south_window(r"scan_.*|test_mode", macro("u_lane1.u_stats.")[2], macro("u_lane1.u_walker.")[0])),
     ]
     for label, pattern, rule in groups:
-        names = [bterm.getName() for bterm in block.getBTerms()
-                 if bterm.getSigType() not in ("POWER", "GROUND") and re.fullmatch(pattern, bterm.getName())]
+        names = ports(pattern)
         wrong = [name for name in names if pin_centre(block, name) is None or not rule(*pin_centre(block, name)[:2])]
         check(names and not wrong, f"{label}: {len(names)} pins" + (f", misplaced {wrong[:4]}" if wrong else ""))
 
 
-def check_layers(block):
+def check_layers(block, settings):
     tech = block.getTech()
-    top = tech.findLayer(SIGNAL_TOP_LAYER).getRoutingLevel()
+    top_layer = settings["signal_layers"].split("-")[-1]
+    top = tech.findLayer(top_layer).getRoutingLevel() if tech.findLayer(top_layer) else 0
     check(0 < block.getMaxRoutingLayer() <= top,
-          f"signal routing up to level {block.getMaxRoutingLayer()} ({SIGNAL_TOP_LAYER} is {top})")
+          f"signal routing up to level {block.getMaxRoutingLayer()} ({top_layer} is {top})")
     high = []
     supply = []
     for bterm in block.getBTerms():
@@ -180,7 +277,7 @@ def check_layers(block):
             supply.append(layers == {SUPPLY_LAYER})
         elif any(tech.findLayer(layer).getRoutingLevel() > top for layer in layers):
             high.append(bterm.getName())
-    check(not high, "signal pins on Metal1 to Metal5" + (f", not {high[:4]}" if high else ""))
+    check(not high, f"signal pins up to {top_layer}" + (f", not {high[:4]}" if high else ""))
     check(supply and all(supply), f"{len(supply)} supply pins on {SUPPLY_LAYER}")
 
 
@@ -218,14 +315,15 @@ def clock_port(inst):
     return None
 
 
-def check_chains(block):
+def check_chains(block, settings):
+    core_chains = int(settings["core_chains"])
     flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None]
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_df")]
     check(not plain, f"{len(flops)} scan flops, no plain flop" + (f", not {plain[:3]}" if plain else ""))
     lengths = []
     visited = set()
-    for index in range(CORE_CHAINS + 1):
+    for index in range(core_chains + 1):
         start = block.findBTerm(f"scan_in[{index}]")
         chain = []
         ending = None
@@ -245,11 +343,11 @@ def check_chains(block):
             net = nexts[0].findITerm("Q").getNet()
         clocks = {clock_port(inst) for inst in chain}
         check(ending is not None and chain, f"chain {index}: {len(chain)} flops from scan_in to scan_out")
-        expected = "reg_clk" if index == CORE_CHAINS else "clk"
+        expected = "reg_clk" if index == core_chains else "clk"
         check(clocks == {expected}, f"chain {index} clocked only from {expected} ({sorted(map(str, clocks))})")
         if chain:
             check("stage1" not in chain[-1].getName(), f"chain {index} ends on {chain[-1].getName()}")
-        if index < CORE_CHAINS:
+        if index < core_chains:
             lengths.append(len(chain))
     check(lengths and max(lengths) - min(lengths) <= 1, f"core chain lengths {lengths}")
     check(len(visited) == len(flops), f"{len(visited)} of {len(flops)} scan flops on the chains")
@@ -258,15 +356,18 @@ def check_chains(block):
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_floorplan.py FLOORPLAN_ODB PLACED_ODB")
+    settings = read_settings(os.path.dirname(os.path.abspath(sys.argv[1])))
+    configuration = os.environ.get("FLOW_CONFIG") or "none"
+    print(f"targets from flow/settings.tcl, configuration {configuration}: {json.dumps(settings)}")
     floorplan = load(sys.argv[1])
     placed = load(sys.argv[2])
-    check_outline(floorplan)
-    check_utilization(floorplan)
-    check_macros(placed)
-    check_channels(placed)
-    check_pins(placed)
-    check_layers(placed)
-    check_chains(placed)
+    check_outline(floorplan, settings)
+    check_utilization(floorplan, settings)
+    check_macros(placed, settings)
+    check_channels(placed, settings)
+    check_pins(placed, settings)
+    check_layers(placed, settings)
+    check_chains(placed, settings)
     print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
     sys.exit(1 if failures else 0)
 

@@ -4,16 +4,19 @@ SCAN_DB ?= $(FLOW)/5_place.odb
 SCAN_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SCAN_DESIGN ?= pinega_hec
 SCAN_CHAINS ?=
+SCAN_OUT ?= build/scan_shift/$(basename $(notdir $(SCAN_DB)))
 
-.PHONY: scan-shift chains-pinega_hec chains-pinega_hec_eco
+SHIFT_DESIGNS := pinega_hec pinega_hec_eco pinega_hec_compact
+
+.PHONY: scan-shift $(SHIFT_DESIGNS:%=chains-%)
 
 scan-shift: $(SCAN_DB)
 	OPENROAD=$(OPENROAD) SCAN_DESIGN=$(SCAN_DESIGN) scripts/scan_shift.sh $(SCAN_DB) $(SCAN_LIBERTY) \
-		build/scan_shift/$(basename $(notdir $(SCAN_DB))) $(SCAN_CHAINS)
+		$(SCAN_OUT) $(SCAN_CHAINS)
 
 # Chain descriptions for the views, from each design's routed database and
 # its kit's Liberty. views-% empties the folder and then calls these.
-chains-pinega_hec chains-pinega_hec_eco: chains-%:
+$(SHIFT_DESIGNS:%=chains-%): chains-%:
 	@test -f $($*_SOURCE).odb || { echo "CHAINS FAIL $*: $($*_SOURCE).odb is missing"; exit 1; }
 	@mkdir -p $(VIEWS)/$* build/scan_shift
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/write_chains.py $($*_SOURCE).odb $($*_KIT)/lib $* \
@@ -34,22 +37,21 @@ PLANTED_SEED ?= 1
 PLANTED_JOBS ?= 4
 PLANTED_FAULTS ?=
 
-.PHONY: pattern-sim-pinega_hec pattern-sim-pinega_hec_eco pattern-load-pinega_hec pattern-load-pinega_hec_eco \
-	planted-pinega_hec planted-pinega_hec_eco
+.PHONY: $(SHIFT_DESIGNS:%=pattern-sim-%) $(SHIFT_DESIGNS:%=pattern-load-%) $(SHIFT_DESIGNS:%=planted-%)
 
-pattern-sim-pinega_hec pattern-sim-pinega_hec_eco: pattern-sim-%:
+$(SHIFT_DESIGNS:%=pattern-sim-%): pattern-sim-%:
 	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
 	$(PYTHON) scripts/pattern_sim.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
 		$(PATTERN_OUT)/$* --readback $(PATTERN_READBACK) --others $(PATTERN_OTHERS) --jobs $(PATTERN_JOBS)
 
 # Every pattern, with the chains loaded and read in parallel. The fixed set
 # above has shifted the flush and its patterns through the chains.
-pattern-load-pinega_hec pattern-load-pinega_hec_eco: pattern-load-%:
+$(SHIFT_DESIGNS:%=pattern-load-%): pattern-load-%:
 	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
 	$(PYTHON) scripts/pattern_load.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
 		$(PATTERN_OUT)/$*_load --jobs $(PATTERN_JOBS)
 
-planted-pinega_hec planted-pinega_hec_eco: planted-%:
+$(SHIFT_DESIGNS:%=planted-%): planted-%:
 	@test -f $(VIEWS)/$*/$*_chains.json || $(MAKE) chains-$*
 	$(PYTHON) scripts/plant_faults.py $($*_SOURCE).v $(VIEWS)/$*/$*_chains.json $(ATPG)/$*/patterns.txt \
 		$(ATPG)/$*/faults.txt $(PATTERN_OUT)/$*/planted --seed $(PLANTED_SEED) --jobs $(PLANTED_JOBS) \

@@ -1,10 +1,10 @@
-# hand-off views of the frozen design and of its ECO
+# hand-off views of the frozen design, its ECO and the compact derivative
 PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
 
 VIEWS ?= build/views
-VIEW_DESIGNS := pinega_hec pinega_hec_eco
+VIEW_DESIGNS := pinega_hec pinega_hec_eco pinega_hec_compact
 VIEW_MODES ?= func shift capture
 VIEW_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SCALE := slow_1p08V_125C:1.12 typ_1p20V_25C:1.0 fast_1p32V_m40C:0.88
@@ -24,6 +24,10 @@ pinega_hec_SIGNOFF_RUN ?= build/signoff/pinega_hec
 pinega_hec_eco_SOURCE ?= build/eco/4_final
 pinega_hec_eco_KIT ?= build/kit_update
 pinega_hec_eco_SIGNOFF_RUN ?= build/signoff/pinega_hec_eco
+
+pinega_hec_compact_SOURCE ?= build/compact/9_final
+pinega_hec_compact_KIT ?= build/kit_update
+pinega_hec_compact_SIGNOFF_RUN ?= build/signoff/pinega_hec_compact
 
 view_inputs = $($(1)_SOURCE).odb $($(1)_SOURCE).v $($(1)_SOURCE).gds $($(1)_KIT)/rcx_patterns.rules \
 	$($(1)_KIT)/lef/sg13g2_tech.lef $(VIEW_CORNERS:%=$($(1)_KIT)/lib/sg13g2_stdcell_%.lib)

@@ -1,0 +1,17 @@
+# floorplan and kit checks of the compact derivative
+.PHONY: check-floorplan-compact kit-check kit-check-compact
+
+check-floorplan-compact:
+	FLOW_CONFIG=$(COMPACT_CONFIG) $(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py \
+		$(COMPACT)/3_floorplan.odb $(COMPACT)/5_place.odb
+
+# the kit folder that every stage log of FLOW must name, and the last stage
+# that must have run
+KIT_CHECK_DIR ?= $(KIT_UPDATE)
+KIT_CHECK_THROUGH ?= final
+
+kit-check:
+	$(PYTHON) scripts/check_kit.py $(FLOW) $(KIT_CHECK_DIR) --through $(KIT_CHECK_THROUGH)
+
+kit-check-compact:
+	$(PYTHON) scripts/check_kit.py $(COMPACT) $(KIT_UPDATE) --through $(KIT_CHECK_THROUGH)
