@@ -153,7 +153,7 @@ signoff:
 	rm -rf $(FLOW) $(ECO) $(ECO_KIT) $(COMPACT)
 	$(MAKE) kit-update
 	status=0; \
-	{ $(MAKE) compact-gds && $(SIGNOFF) run signoff/pinega_hec_compact.toml -D compact=$(COMPACT) \
+	{ $(MAKE) compact-gds compact-eco && $(SIGNOFF) run signoff/pinega_hec_compact.toml -D compact=$(COMPACT) \
 		-D kit=$(KIT_UPDATE) -j $(SIGNOFF_THREADS); } > build/signoff_pinega_hec_compact.log 2>&1 & compact=$$!; \
 	if $(MAKE) gds; then \
 		$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j $(SIGNOFF_THREADS) \
@@ -222,10 +222,10 @@ eco-checks:
 compact-checks:
 	status=0; \
 	$(MAKE) -k check-floorplan-compact kit-check-compact || status=1; \
-	$(MAKE) xcheck XCHECK_NETLIST=$(COMPACT)/9_final.v CHECKS=$(CHECKS)/compact || status=1; \
-	$(MAKE) table-drivers NETLIST=$(COMPACT)/9_final.v FLOW_CONFIG=$(COMPACT_CONFIG) || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(COMPACT)/9_final.odb SCAN_LIBERTY=$(KIT_UPDATE)/lib \
-		SCAN_DESIGN=pinega_hec_compact SCAN_OUT=build/scan_shift/compact_9_final || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(COMPACT_ECO)/4_final.v CHECKS=$(CHECKS)/compact || status=1; \
+	$(MAKE) table-drivers NETLIST=$(COMPACT_ECO)/4_final.v FLOW_CONFIG=$(COMPACT_CONFIG) || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(COMPACT_ECO)/4_final.odb SCAN_LIBERTY=$(KIT_UPDATE)/lib \
+		SCAN_DESIGN=pinega_hec_compact SCAN_OUT=build/scan_shift/compact_4_final || status=1; \
 	exit $$status
 
 ci-flow:
@@ -306,6 +306,7 @@ include scripts/scan_shift.mk
 include eco/kit.mk
 include eco/eco.mk
 include eco/checks.mk
+include eco/closure.mk
 include scripts/views.mk
 include atpg/atpg.mk
 include scripts/checks.mk

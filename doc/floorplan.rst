@@ -290,3 +290,103 @@ inverter was placed ahead of ``scan_out[5]``. The description script refused
 it (three chains ending on the wrong scan output, 297 flops on no chain).
 Simulated against the routed database's own description, it failed on
 exactly those four chains: 2 and 3 crossed, 4 broken, 5 inverted.
+
+The compact derivative
+----------------------
+
+``pinega_hec_compact`` is the same netlist laid out for a second chip, whose
+slot is 1,980 x 990 um. It is built by the same scripts with the settings of
+``flow/pinega_hec_compact.tcl``, which ``make compact-STAGE`` applies, on the
+updated kit copy from synthesis on. Its figures below come from the flow run
+of the release (runs/compact.rst).
+
+.. image:: images/compact_layout.png
+
+Outline
+~~~~~~~
+
+The die is given, not derived. With the released core corner of (17.76,
+18.90) um, the core takes the whole rows and sites inside the released
+margins: 252 rows and 4,051 sites, or 1944.48 x 952.56 um. The right and top
+margins are then 17.76 and 18.54 um, which still hold the 16.5 um of the
+power ring. The scan-inserted netlist on the updated kit has 509,284 um2 of
+standard cells, 1% more than on the installed kit because the withdrawn
+drive-1 cells give way to larger ones, and with the 762,040 um2 of macros it
+fills 68.6% of the core. The configuration states 69%, and the floorplan
+check holds the start within one point of it.
+
+============================== ==================== ====================
+figure                         ``pinega_hec``       ``pinega_hec_compact``
+============================== ==================== ====================
+die                            1959.72 x 1306.48 um 1980.00 x 990.00 um
+core                           1924.32 x 1270.08 um 1944.48 x 952.56 um
+standard cells at the start    505,664 um2          509,284 um2
+utilization at the start       51.9%                68.6%
+middle band between the rows   827.3 um             509.8 um
+halo on the band side          40 um                20 um
+rows                           1,459,745 um2        937,205 um2
+standard cells routed          562,958 um2          568,272 um2
+fill of the rows, routed       38.6%                60.6%
+============================== ==================== ====================
+
+Macros and band
+~~~~~~~~~~~~~~~
+
+The macros keep their masters, orientations and order, which follow the data
+flow of the released design. Each row takes 1787.62 um of the 1944.48 um core
+width, which leaves 156.86 um for the two gaps of a row and the site grid at
+the east edge. The north row keeps its centre macro at the core's centre
+(gaps of 78.2 um). The south row carries the pins of the register port and the
+test port in its gaps. The flow widens a window to two tracks a pin and four
+pins more, which is 82.6 um for the 82 register pins and 21.1 um for the 18
+test pins. The lane 1 code table therefore stands 60 um east of the lane 1
+statistics macro, which leaves 96.5 um for the register port's gap and 60.0
+um for the test pins'. Every gap in a row is narrower than two 40 um halos
+and the 60 um channel limit, so each carries a soft placement blockage as in
+the released design.
+
+The north row's macros sit one row below the core's top edge, so the band is
+509.8 um tall between the rows. The band is budgeted at its routed fill, not
+its start, because the clock tree, the repairs and the port and hold buffers
+add about 11% to the cells. With the released 40 um halos the band would keep
+about 859,000 um2 of rows, which the routed cells would fill to 66%, and the
+released placement density of 0.60 with a site of padding on each side could
+not place even the starting netlist. The halo on the band side is therefore 20
+um, which keeps 937,205 um2 of rows in all. The routed cells fill 60.6% of
+them (38.6% in the released design). The halo beside a row's neighbours stays
+at 40 um, since those gaps carry no cells anyway.
+
+The placement density follows from the start. The 510,968 um2 of placed cells
+fill 54.5% of the rows, and a site of padding on each side adds about 21%
+for an average cell 4.5 um wide, which brings the padded fill to about 66%.
+The placement density is therefore 0.70. The padding stays at one site,
+because it keeps room for the repairs near their cells.
+
+The power grid is the released one. The macros' own Metal5 straps (2.0 um at
+a 20 um pitch) stay over the macros and leave Metal5 in the band to signals.
+The core straps keep their 75.6 um pitch, and the static drop stays far
+below the limit (runs/compact.rst).
+
+Routing and the trial route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' abstracts block Metal1 to Metal4 over their area, so the band carries the
+east-west wiring of both lanes on Metal3 and Metal5. The released layer
+adjustments stay. The trial global route of the placement, which runs
+before any clock tree or detailed routing, has no overflow.
+
+.. image:: images/compact_congestion.png
+
+============ ========================== ==========================
+layer        trial route of placement   global route after repair
+============ ========================== ==========================
+Metal2       54.5%                      55.8%
+Metal3       49.8%                      51.9%
+Metal4       11.9%                      14.1%
+Metal5       8.6%                       10.2%
+overflow     0                          0
+============ ========================== ==========================
+
+The map shows the hot spots of the band's logic, the register port's column of
+pins in the wide south gap, and the pin edges west and east. ``make
+compact-images`` writes the map and the layout picture.

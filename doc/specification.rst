@@ -394,3 +394,35 @@ updated kit, are these, checked by ``make eco-check``:
   places. Filler cells are not counted, since fill is removed for the repair
   and placed again after routing. A kept cell that the ECO removes counts as
   moved.
+
+Compact derivative
+------------------
+
+A second chip takes the coder in a slot of 1,980 x 990 um and is built after
+the late kit release. ``pinega_hec_compact`` is that derivative. Its RTL,
+constraints and test protocol are the released ones, and the frozen design
+and its ECO stay as they are. It is not an ECO but a whole flow, from
+synthesis to GDS, on the updated kit copy under ``build/kit_update``. Its
+limits are the released design's clocks, modes, port budgets, layers, IR
+drop and throughput, with a die of at most 1,980 um wide, 990 um high and
+1,960,200 um2.
+
+The derivative is a configuration of the released scripts.
+``flow/pinega_hec_compact.tcl`` sets each figure that it changes (the kit,
+the die, the utilization that the floorplan check holds, the band-side halo,
+the south row's gap and the placement density), and ``make compact-STAGE``
+runs the flow into ``build/compact``. Its outline, macros and pins are given
+in the Floorplan page, section The compact derivative. The withdrawn cells
+are never used, and every layer RC and extraction is the updated kit's.
+``scripts/check_kit.py`` holds the log of each stage to that, by the kit
+files that each stage names, and the netlists and databases to the withdrawn
+cells.
+
+The flow's repairs time two corners on the extraction as it is, while sign-off
+scales the capacitance by 1.12 at the slow corner and times three corners in
+three modes. A closure ECO therefore follows the flow on its routed database
+(``eco/closure.mk``). It runs the kit update's repair, route and finishing
+scripts on the derivative's final database, timed as sign-off times it, and
+aims 30% below each slew limit, because a net that the repair splits is only
+estimated until it is routed. Its finished layout under ``build/compact/eco``
+is the derivative's sign-off layout and the source of its views.

@@ -13,9 +13,9 @@ proc eco_read_libraries {kit} {
     global eco_corners corner_lib corner_sram sram_dir macro_masters
     define_corners {*}$eco_corners
     foreach corner $eco_corners {
-        read_liberty -corner $corner [dict get $kit lib]/sg13g2_stdcell_[dict get $corner_lib $corner].lib
+        read_liberty -corner $corner [kit_file liberty [dict get $kit lib]/sg13g2_stdcell_[dict get $corner_lib $corner].lib]
         foreach master $macro_masters {
-            read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $corner_sram $corner].lib
+            read_liberty -corner $corner [kit_file macro_liberty $sram_dir/lib/${master}_[dict get $corner_sram $corner].lib]
         }
     }
 }

@@ -9,10 +9,11 @@ set_thread_count $eco_thread_count
 # frozen design still holds, and keeps every other cell as it was, so the
 # installed Liberty times both runs.
 set rules [expr {[info exists ::env(MEASURE_RULES)] ? $::env(MEASURE_RULES) : "updated"}]
-set name 0_frozen_$rules
+set libraries [expr {[info exists ::env(MEASURE_LIBRARIES)] ? $::env(MEASURE_LIBRARIES) : "original"}]
+set name [expr {[info exists ::env(MEASURE_NAME)] ? $::env(MEASURE_NAME) : "0_frozen_$rules"}]
 
 read_db $frozen_dir/9_final.odb
-eco_read_libraries [eco_kit original]
+eco_read_libraries [eco_kit $libraries]
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 eco_read_parasitics $frozen_dir/9_final.odb [eco_kit $rules] $name

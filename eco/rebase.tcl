@@ -8,10 +8,10 @@ set_thread_count $eco_thread_count
 # database still carried the withdrawn masters, so the finished layout goes
 # through DEF into a database built from the kit copy.
 set kit [eco_kit updated]
-read_lef [dict get $kit tech_lef]
-read_lef [dict get $kit cell_lef]
+read_lef [kit_file lef [dict get $kit tech_lef]]
+read_lef [kit_file lef [dict get $kit cell_lef]]
 foreach master $macro_masters {
-    read_lef $sram_dir/lef/$master.lef
+    read_lef [kit_file macro_lef $sram_dir/lef/$master.lef]
 }
 read_def $eco_dir/4_fill.def
 

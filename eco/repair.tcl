@@ -8,7 +8,9 @@ set_thread_count $eco_thread_count
 # repaired in a session of its own, on the database of the one before:
 # setup and hold in func, then hold in shift and in capture.
 set mode $::env(ECO_REPAIR_MODE)
-set source [dict get {func 1_swap shift 2_repair_func capture 2_repair_shift} $mode]
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "1_swap"}]
+set start_parasitics [expr {[info exists ::env(ECO_START_SPEF)] ? $::env(ECO_START_SPEF) : "0_frozen_updated"}]
+set source [dict get [list func $start shift 2_repair_func capture 2_repair_shift] $mode]
 set target [dict get {func 2_repair_func shift 2_repair_shift capture 2_repair} $mode]
 
 read_db $eco_dir/$source.odb
@@ -16,7 +18,7 @@ set kit [eco_kit updated]
 eco_read_libraries $kit
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
-source [dict get $kit rc]
+source [kit_file layer_rc [dict get $kit rc]]
 set block [ord::get_db_block]
 
 # The updated Liberty has no withdrawn cell, and they are named here too so
@@ -27,13 +29,13 @@ set_dont_use [concat $dont_use_cells $withdrawn_cells]
 # extracted again here. The frozen layout's extraction with the updated rules
 # stands for it: the swapped cells keep their pin names, and their pin loads
 # come from the updated Liberty.
-eco_read_spef 0_frozen_updated
-eco_timing_report [expr {$mode eq "func" ? "1_swap" : "${source}_$mode"}]
+eco_read_spef $start_parasitics
+eco_timing_report [expr {$mode eq "func" ? $start : "${source}_$mode"}]
 
 # The swapped cells are legalized and rerouted by the function mode's
 # session. Later sessions move only the cells that they add or resize.
 set swapped_instances [dict create]
-if {$mode eq "func"} {
+if {$mode eq "func" && [file exists $eco_dir/swapped_instances.txt]} {
     set names [open $eco_dir/swapped_instances.txt]
     foreach line [split [string trim [read $names]] \n] {
         dict set swapped_instances [lindex $line 0] [lindex $line 1]
@@ -51,7 +53,11 @@ set before [net_connections]
 
 global_route -start_incremental
 if {$mode eq "func"} {
-    repair_design
+    if {$eco_slew_margin > 0} {
+        repair_design -slew_margin $eco_slew_margin
+    } else {
+        repair_design
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_max_buffer_percent
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_percent

@@ -30,4 +30,7 @@ set corner_cap {slow 1.12 typ 1.0 fast 0.88}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.05
 set eco_max_buffer_percent 2
+# percent below the slew limits that electrical repair aims at; the new nets
+# are only estimated until they are routed
+set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set eco_thread_count 8

@@ -15,7 +15,7 @@ MACRO_KINDS = {"macro_liberty", "macro_lef"}
 
 # Stages in flow order: the log, the kinds that its script must read and the
 # database that it writes. The route stage extracts in sessions of its own,
-# which all write one log.
+# which all write one log, and so do the closure ECO's timing sessions.
 STAGES = [
     ("synth", "logs/1_synth.log", {"liberty", "macro_liberty"}, None),
     ("scan", "logs/2_scan.log", {"lef", "macro_lef", "liberty", "macro_liberty"}, "2_scan.odb"),
@@ -27,8 +27,16 @@ STAGES = [
     ("route", "logs/8_route.log", {"liberty", "macro_liberty", "layer_rc"}, "8_route.odb"),
     ("route", "reports/route_extract.log", {"rules"}, None),
     ("final", "logs/9_final.log", {"liberty", "macro_liberty", "rules"}, "9_final.odb"),
+    ("eco", "eco/logs/0_start.log", {"liberty", "macro_liberty"}, "eco/1_start.odb"),
+    ("eco", "eco/reports/0_start_extract.log", {"rules"}, None),
+    ("eco", "eco/logs/2_repair_func.log", {"liberty", "macro_liberty", "layer_rc"}, None),
+    ("eco", "eco/logs/2_repair_shift.log", {"liberty", "macro_liberty", "layer_rc"}, None),
+    ("eco", "eco/logs/2_repair_capture.log", {"liberty", "macro_liberty", "layer_rc"}, "eco/2_repair.odb"),
+    ("eco", "eco/logs/4_final.log", {"lef", "macro_lef"}, "eco/4_final.odb"),
+    ("eco", "eco/logs/6_report.log", {"liberty", "macro_liberty"}, None),
+    ("eco", "eco/reports/4_final_extract.log", {"rules"}, None),
 ]
-STAGE_NAMES = ["synth", "scan", "floorplan", "pdn", "place", "cts", "grt", "route", "final"]
+STAGE_NAMES = ["synth", "scan", "floorplan", "pdn", "place", "cts", "grt", "route", "final", "eco"]
 
 # what the MANIFEST must say of each file that the flow reads, by kind
 CHANGES = {
@@ -248,7 +256,7 @@ def main():
         check_against_manifest(used, kit, manifest)
     check_kit_files(used)
 
-    netlists = ["1_synth.v"] + (["9_final.v"] if "final" in stages else [])
+    netlists = ["1_synth.v"] + (["9_final.v"] if "final" in stages else []) + (["eco/4_final.v"] if "eco" in stages else [])
     for name in netlists:
         path = os.path.join(arguments.flow, name)
         if os.path.isfile(path):

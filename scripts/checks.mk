@@ -8,7 +8,7 @@ check-floorplan-compact:
 # the kit folder that every stage log of FLOW must name, and the last stage
 # that must have run
 KIT_CHECK_DIR ?= $(KIT_UPDATE)
-KIT_CHECK_THROUGH ?= final
+KIT_CHECK_THROUGH ?= eco
 
 kit-check:
 	$(PYTHON) scripts/check_kit.py $(FLOW) $(KIT_CHECK_DIR) --through $(KIT_CHECK_THROUGH)

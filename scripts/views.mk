@@ -25,7 +25,7 @@ pinega_hec_eco_SOURCE ?= build/eco/4_final
 pinega_hec_eco_KIT ?= build/kit_update
 pinega_hec_eco_SIGNOFF_RUN ?= build/signoff/pinega_hec_eco
 
-pinega_hec_compact_SOURCE ?= build/compact/9_final
+pinega_hec_compact_SOURCE ?= build/compact/eco/4_final
 pinega_hec_compact_KIT ?= build/kit_update
 pinega_hec_compact_SIGNOFF_RUN ?= build/signoff/pinega_hec_compact
 

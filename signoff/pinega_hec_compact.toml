@@ -6,10 +6,11 @@ patience = 4
 compact = "build/compact"
 kit = "build/kit_update"
 
+# the flow's synthesis, and the closure ECO's finished layout
 [files]
 synth = "$compact/1_synth.v"
-odb = "$compact/9_final.odb"
-gds = "$compact/9_final.gds"
+odb = "$compact/eco/4_final.odb"
+gds = "$compact/eco/4_final.gds"
 
 # built on the updated kit from synthesis on: Liberty without the withdrawn
 # cells, Metal1 to Metal5 capacitance raised in the extraction rules
@@ -117,10 +118,10 @@ says = "KIT FAIL"
 
 [[fault]]
 name = "compact_withdrawn_buffer"
-build = "openroad -no_init -no_splash -exit -python tests/faults/eco_withdrawn_buffer.py build/compact/9_final.odb build/compact/9_final.v"
+build = "openroad -no_init -no_splash -exit -python tests/faults/eco_withdrawn_buffer.py build/compact/eco/4_final.odb build/compact/eco/4_final.v"
 command = "make kit-check-compact"
 says = "KIT FAIL"
-needs = ["build/compact/9_final.odb", "build/compact/9_final.v", "build/kit_update/MANIFEST"]
+needs = ["build/compact/eco/4_final.odb", "build/compact/eco/4_final.v", "build/compact/9_final.v", "build/kit_update/MANIFEST"]
 
 [[fault]]
 patch = "tests/faults/compact_die_height.patch"
