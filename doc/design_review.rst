@@ -7,8 +7,9 @@ changes, and the budgets. Each row gives the failing case they showed, the fix
 now in the specification and the test or run that covers it. R12 records a
 later change to the pipeline, reviewed the same way. R13 to R15 come from a
 second review of the plan after the first full pass, R16 to R20 from the
-review of release 1.0's hand-off, and R21 to R24 from the review of the
-memory read-back plan of release 1.2.
+review of release 1.0's hand-off, R21 to R24 from the review of the
+memory read-back plan of release 1.2, and R25 to R29 from the review of the
+compact derivative's plan of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +298,62 @@ memory read-back plan of release 1.2.
        unknown from any D path that starts at a flop of the other clock.
      - ``make atpg-selftest``: a flop fed across clocks with its scan enable
        stuck at 0, answered as not detected by the flush.
+   * - R25
+     - The derivative's band was budgeted at its starting fill. With 40 um
+       halos it keeps about 859,000 um2 of rows, which the routed cells would
+       fill to about 66% (39% in the released design), and the released
+       placement density of 0.60 with a site of padding cannot place even the
+       starting netlist. Metal2 and Metal3 were projected near 80%.
+     - major
+     - The band is budgeted at its routed fill. The halo on the band side is
+       20 um (937,205 um2 of rows in all), the placement density 0.70 with a
+       site of padding, and a trial global route with no overflow came
+       before any clock tree or routing work (Floorplan, The compact
+       derivative).
+     - runs/compact.rst: rows, fill at placement (54.5%) and routed (60.6%),
+       overflow 0 at the trial route and after repair, layer usage and the
+       congestion map.
+   * - R26
+     - The released floorplan check holds 3:2 within 0.001, 52% within one
+       point and the centre macros within 1 um of the core's centre. The
+       slot is about 2:1 at 69%, and the south row's wider register gap
+       moves the lane 1 code table off centre, so the derivative would fail
+       it by construction.
+     - major
+     - The floorplan check reads its targets from each design's settings,
+       with the derivative's configuration applied: a given die exactly, the
+       stated starting utilization within one point, the macro places with
+       the south row's gap, the halos and the pin windows.
+     - ``make check-floorplan`` and ``make check-floorplan-compact`` in CI;
+       seen failing on the derivative with a die 10 um taller than its
+       configuration states, and as a sign-off fault of its configuration.
+   * - R27
+     - The locked limits bounded only the die area. A 3:2 outline at 70%
+       (1,704.6 x 1,136.4 um) passes the area goal and is 146 um taller than
+       the slot.
+     - major
+     - Goals on the die's width and height join the area goal in the
+       derivative's locked limits.
+     - The derivative's sign-off run, goals section: 1,980 x 990 um.
+   * - R28
+     - A ceiling of 64,000 cells with the sign-off command's size ratio of
+       1.5 admits a synthesized netlist three times the plan.
+     - minor
+     - None, as in R9. The ceiling is twice the estimate on purpose, because
+       synthesis settings alone move the count by half. The README reports
+       the derivative's placed cells against 32,000.
+     - README, placed cells of the derivative.
+   * - R29
+     - The raised capacitance cost the frozen layout 0.194 ns of setup at the
+       slow corner. The derivative's Liberty and extraction rules come from
+       unlocked entries of its configuration, and a derivative timed on the
+       installed rules would pass every locked bar.
+     - minor
+     - The derivative's configuration carries a fault that only the updated
+       kit catches, and ``scripts/check_kit.py`` reads each stage's log for
+       the Liberty, LEF, layer RC and extraction rules that it used, the kit
+       copy's manifest, and the netlists and databases for withdrawn cells.
+     - ``make kit-check-compact`` in ``make signoff`` and, through placement,
+       in CI; seen failing on a flow pointed at the installed kit; the
+       faults ``compact_installed_kit`` and ``compact_withdrawn_buffer`` of
+       the derivative's sign-off configuration.

@@ -235,7 +235,25 @@ def main():
     parser.add_argument("--macros", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                                                           "ihp-sg13g2/libs.ref/sg13g2_sram"),
                         help="folder of the SRAM views")
+    parser.add_argument("--layout", nargs="+", metavar="FILE",
+                        help="check only these netlists (.v) and databases (.odb) for withdrawn cells")
     arguments = parser.parse_args()
+
+    if arguments.layout:
+        for path in arguments.layout:
+            if not os.path.isfile(path):
+                report(False, f"{path} is missing")
+            elif path.endswith(".v"):
+                check_netlist(path)
+            elif path.endswith(".odb"):
+                check_database(path)
+            else:
+                report(False, f"{path} is neither a netlist nor a database")
+        if failures:
+            print(f"KIT FAIL {len(failures)} of {len(arguments.layout)} layout files")
+            sys.exit(1)
+        print(f"KIT PASS {len(arguments.layout)} layout files hold no withdrawn cell")
+        return
 
     kit = os.path.realpath(arguments.kit)
     macro_dir = os.path.realpath(arguments.macros)

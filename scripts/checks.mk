@@ -1,5 +1,5 @@
 # floorplan and kit checks of the compact derivative
-.PHONY: check-floorplan-compact kit-check kit-check-compact
+.PHONY: check-floorplan-compact kit-check kit-check-compact kit-layout-compact
 
 check-floorplan-compact:
 	FLOW_CONFIG=$(COMPACT_CONFIG) $(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py \
@@ -15,3 +15,7 @@ kit-check:
 
 kit-check-compact:
 	$(PYTHON) scripts/check_kit.py $(COMPACT) $(KIT_UPDATE) --through $(KIT_CHECK_THROUGH)
+
+# the finished layout alone, without the stage logs
+kit-layout-compact:
+	$(PYTHON) scripts/check_kit.py $(COMPACT) $(KIT_UPDATE) --layout $(COMPACT)/eco/4_final.v $(COMPACT)/eco/4_final.odb

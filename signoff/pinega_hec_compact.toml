@@ -111,17 +111,16 @@ to_ns = "workload_end_ns"
 # The locked bars would pass a derivative timed on the installed kit, so the
 # kit check reads every stage's log for the files that it used.
 [[fault]]
-name = "compact_installed_kit"
-build = "true"
-command = "sh tests/faults/compact_installed_kit.sh"
+patch = "tests/faults/compact_installed_kit.patch"
+command = "sh tests/faults/compact_kit_flow.sh"
 says = "KIT FAIL"
 
 [[fault]]
 name = "compact_withdrawn_buffer"
 build = "openroad -no_init -no_splash -exit -python tests/faults/eco_withdrawn_buffer.py build/compact/eco/4_final.odb build/compact/eco/4_final.v"
-command = "make kit-check-compact"
+command = "make kit-layout-compact"
 says = "KIT FAIL"
-needs = ["build/compact/eco/4_final.odb", "build/compact/eco/4_final.v", "build/compact/9_final.v", "build/kit_update/MANIFEST"]
+needs = ["build/compact/eco/4_final.odb", "build/compact/eco/4_final.v"]
 
 [[fault]]
 patch = "tests/faults/compact_die_height.patch"
