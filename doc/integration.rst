@@ -432,14 +432,19 @@ mismatch.
 The four simulations use a copy of the kit's cell models with 0.1 ns on
 ``Q``. The kit's flop models change ``Q`` at the clock edge itself, so a
 flop whose clock passes through more tree buffers than its neighbour's
-would otherwise take the neighbour's new bit. The shifting bench of
-``make pattern-sim-NAME`` and ``make planted-NAME`` holds each clock pulse
-for 0.05 ns instead of the tester's 20 ns. The kit's flop model turns ``Q``
-unknown when ``D`` changes while an unknown clock is high, although a flop
-behind a clock gate with an unknown enable takes ``D`` at the rising edge or
-not at all. The parallel-load bench keeps the 20 ns pulse, and the read-back
-simulation of the generator takes an uncertain pulse as unknown, so every
-pattern is also checked against the kit's model at the tester's pulse.
+would otherwise take the neighbour's new bit. Every bench pulses the clocks
+with the tester's timing above, high for the first 20 ns of the period.
+
+The kit's flop model turns ``Q`` unknown when ``D`` changes while its clock
+is unknown, although a flop behind a clock gate with an unknown enable takes
+``D`` at the rising edge or not at all. In shift no clock is unknown, since
+``scan_en`` drives the test enable of every clock gate. In capture a gate's
+enable can be unknown. The generator then writes the flops behind the
+uncertain pulse of a read-back pattern as unknown in its unload, as the
+model has them, so those bits are not compared. A capture or reset pattern
+keeps the exact rule, and none in either design's set meets an unknown clock
+(Stuck-at patterns run record). One that did would show the model's unknown
+as a mismatch, and it would be listed, not masked.
 
 Test patterns
 ~~~~~~~~~~~~~

@@ -243,3 +243,52 @@ Not checked or not covered:
   also changes earlier frames is judged only by the fault simulation.
 * The 383 unsatisfiable address problems are not proofs, and their faults
   stay in the macro class.
+
+Tester pulse in the shifting bench
+----------------------------------
+
+In release 1.2 the shifting bench of ``make pattern-sim-NAME`` and
+``make planted-NAME`` held each clock pulse for 0.05 ns. It now pulses the
+clocks with the tester's timing, high for the first 20 ns of the 40 ns
+period with the inputs changing at 10 ns, as the parallel-load bench and
+the scan shift bench already did. The fixed set and the planted faults were
+run again on the release 1.2 routed netlists and pattern files, four
+processes at a time::
+
+    PATTERNS PASS 321 of 4150 patterns of pinega_hec, 1232449 bits compared, 33.4 min on 4 processes
+    PATTERNS PASS 321 of 4138 patterns of pinega_hec_eco, 1239590 bits compared, 40.7 min on 4 processes
+    PLANTED PASS 20 faults, 8 of them detected by readback patterns only, 1 on a macro input pin
+    PLANTED PASS 20 faults, 8 of them detected by readback patterns only, 1 on a macro input pin
+
+============================================= ============= ============
+shifting bench                                0.05 ns pulse 20 ns pulse
+============================================= ============= ============
+``pinega_hec`` patterns shifted               321           321
+``pinega_hec`` bits compared, differing       1,232,449, 0  1,232,449, 0
+``pinega_hec_eco`` patterns shifted           321           321
+``pinega_hec_eco`` bits compared, differing   1,239,590, 0  1,239,590, 0
+planted faults seen, both designs             20 of 20      20 of 20
+first chunk of ``pinega_hec``, 13 patterns on 309 s         304 s
+one process, side by side
+============================================= ============= ============
+
+The set of patterns was the same, and every planted fault gave the same
+mismatches, bit for bit, at both pulses. Each pattern takes about 25 s of
+one process, flush included, with the machine shared.
+
+The short pulse had been chosen because the kit's flop model turns ``Q``
+unknown when ``D`` changes while its clock is unknown. Every one of the 102
+clock gates in both netlists takes its test enable from ``scan_en`` through
+buffers only, so no gated clock is unknown while shifting. For capture, the
+parallel-load bench was run over every pattern of both designs with a
+monitor on the 102 gated clocks, once with the kit's flop primitive and once
+with a copy that ignores ``D`` while its clock is unknown. Gated clocks were
+unknown in 171 read-back patterns of ``pinega_hec`` and 174 of
+``pinega_hec_eco``, and in no capture or reset pattern. The two primitives
+differ in 8 bits of two read-back patterns of ``pinega_hec`` (2916 and 3112,
+``stored_word`` bits of a packer segment), which the generator already
+writes as unknown, and nowhere in ``pinega_hec_eco``. That diagnostic is not
+kept in the repository.
+
+Not checked: the runs used the release 1.2 build, not a ``make signoff``
+from a clean checkout. The planted faults remain the 20 drawn with seed 1.

@@ -16,6 +16,23 @@ pinega_hec,setup_slack_ns,0.382409
 pinega_hec,synth_cells,28369
 pinega_hec,timed_endpoints,29098
 pinega_hec,wire_length_um,1.81866e+06
+pinega_hec_compact,bench_msamples_per_s,228.37
+pinega_hec_compact,bench_one_segment_msamples_per_s,57.56
+pinega_hec_compact,bench_workload_end_ns,488893
+pinega_hec_compact,bench_workload_start_ns,414013
+pinega_hec_compact,cell_area_um2,568468
+pinega_hec_compact,core_area_um2,1.85223e+06
+pinega_hec_compact,die_area_um2,1.9602e+06
+pinega_hec_compact,excepted_endpoints,3272
+pinega_hec_compact,exceptions,14
+pinega_hec_compact,hold_slack_ns,0.029488
+pinega_hec_compact,max_delays_ns,8.695
+pinega_hec_compact,period_ns,8.695
+pinega_hec_compact,power_mw,59.7829
+pinega_hec_compact,setup_slack_ns,0.412347
+pinega_hec_compact,synth_cells,28200
+pinega_hec_compact,timed_endpoints,29102
+pinega_hec_compact,wire_length_um,1.64388e+06
 pinega_hec_eco,bench_msamples_per_s,228.37
 pinega_hec_eco,bench_one_segment_msamples_per_s,57.56
 pinega_hec_eco,bench_workload_end_ns,488893

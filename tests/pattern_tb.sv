@@ -7,12 +7,6 @@ module pattern_tb;
     localparam int STROBE_DELAY = 30;
     localparam int REPORT_LIMIT = 200;
 
-    // The pulse is kept shorter than the 0.1 ns on Q in the cell models. The
-    // kit's flop model turns Q unknown when D changes while an unknown clock
-    // is high, although a flop behind a clock gate with an unknown enable
-    // takes D at the rising edge or not at all.
-    localparam real PULSE_WIDTH = 0.05;
-
     logic clk = 1'b0;
     logic reg_clk = 1'b0;
 
@@ -29,9 +23,9 @@ module pattern_tb;
     longint                 compared;
     int                     mismatches;
 
-    // One line a tester period: the pulsed clocks rise at its start, the
-    // inputs change 10 ns later and the outputs are strobed at 30 ns. An x
-    // in the expected outputs is not compared.
+    // One line a tester period: the pulsed clocks rise at its start and fall
+    // at 20 ns, the inputs change at 10 ns and the outputs are strobed at
+    // 30 ns. An x in the expected outputs is not compared.
     initial begin
         stimulus = '0;
         if (!$value$plusargs("vectors=%s", path)) begin
@@ -55,12 +49,12 @@ module pattern_tb;
             line++;
             clk = pulses[1];
             reg_clk = pulses[0];
-            #(PULSE_WIDTH);
+            #(INPUT_DELAY);
+            stimulus = next_stimulus;
+            #(PERIOD / 2 - INPUT_DELAY);
             clk = 1'b0;
             reg_clk = 1'b0;
-            #(INPUT_DELAY - PULSE_WIDTH);
-            stimulus = next_stimulus;
-            #(STROBE_DELAY - INPUT_DELAY);
+            #(STROBE_DELAY - PERIOD / 2);
             for (int bit_index = 0; bit_index < OUTPUT_BITS; bit_index++) begin
                 if (expected[bit_index] !== 1'bx) begin
                     compared++;
