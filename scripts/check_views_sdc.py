@@ -83,6 +83,23 @@ def compare(views_path, report_path, result_path):
     # each clock, with the ends of both runs matched
     only_signoff = sorted(set(signoff) - set(views))
     only_views = sorted(set(views) - set(signoff))
+
+    # Where two paths to one end tie, the two timers can name different
+    # starts. Such an end is matched by the end alone when its slacks agree.
+    tied = {}
+    for key in only_views:
+        tied.setdefault(key[:3], []).append(key)
+    unmatched = []
+    for key in only_signoff:
+        partners = [other for other in tied.get(key[:3], [])
+                    if abs(views[other][1] - signoff[key][1]) <= TOLERANCE]
+        if partners:
+            tied[key[:3]].remove(partners[0])
+            only_views.remove(partners[0])
+            views[key] = views.pop(partners[0])
+        else:
+            unmatched.append(key)
+    only_signoff = unmatched
     for side, role, end, start in only_signoff[:5]:
         problems.append(f"{role} at {end} from {start}: timed by sign-off only")
     for side, role, end, start in only_views[:5]:
