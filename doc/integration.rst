@@ -3,18 +3,20 @@ Integration
 
 ``pinega_hec`` is a flat hard block in IHP SG13G2 with six SRAM macros
 inside, 1959.72 x 1306.48 um. It is delivered as two view sets, one for each
-kit. Its ports, registers and handshakes are specified in the Interface
-page.
+kit, and as a compact derivative of 1980.00 x 990.00 um for a second chip on
+the updated kit. Its ports, registers and handshakes are specified in the
+Interface page, and all three share them.
 
 View sets
 ---------
 
-=============== ============================ ================================
-set             kit                          folder
-=============== ============================ ================================
-pinega_hec      IHP SG13G2 as installed      ``build/views/pinega_hec``
-pinega_hec_eco  IHP SG13G2 with late release ``build/views/pinega_hec_eco``
-=============== ============================ ================================
+=================== ============================ ====================================
+set                 kit                          folder
+=================== ============================ ====================================
+pinega_hec          IHP SG13G2 as installed      ``build/views/pinega_hec``
+pinega_hec_eco      IHP SG13G2 with late release ``build/views/pinega_hec_eco``
+pinega_hec_compact  IHP SG13G2 with late release ``build/views/pinega_hec_compact``
+=================== ============================ ====================================
 
 The frozen design ``pinega_hec`` is built and signed off on the kit as
 installed. The late kit release withdraws ``sg13g2_dlygate4sd1_1``,
@@ -142,6 +144,50 @@ corner, so a chip on the updated kit balances to the ECO's column. At the
 slow corner the code tables are clocked 0.35 ns and the other SRAM ports
 0.78 to 1.01 ns ahead of the registers that launch into them, and the port
 registers lie within 0.17 ns of the mean.
+
+Compact derivative
+------------------
+
+``pinega_hec_compact`` is the same netlist laid out in a die of exactly
+1980.00 x 990.00 um, long side east-west, on the updated kit (Floorplan, The
+compact derivative). Its views are built like the other sets, from the
+closure ECO's finished layout under ``build/compact/eco``, and the top module
+in every view is still ``pinega_hec``. The macros, the supplies' layers and
+pitches and the pin edges are those of the released design. Only the
+windows move with the outline.
+
+===== ======= ======================================= =====================================
+edge  layer   pins                                    window, um from the die's corner
+===== ======= ======================================= =====================================
+west  Metal3  ``res0_*``                              y 508.6 to 531.3
+west  Metal3  ``clk``, ``rst_n``                      y 507.8 and 495.2
+west  Metal3  ``res1_*``                              y 455.7 to 478.4
+east  Metal3  ``pkt_*``                               y 467.5 to 522.9
+south Metal2  ``reg_*``, ``reg_clk``, ``reg_rst_n``   x 1180.3 to 1258.1
+south Metal2  ``scan_*``, ``test_mode``               x 704.2 to 762.7
+===== ======= ======================================= =====================================
+
+The supply pins are 14 ``VDD`` and 15 ``VSS`` TopMetal2 straps across the
+width of the block, at the released width and pitch. The sign-off run of the
+derivative measured a static drop of 0.184% (2.21 mV) at the typical corner
+on the sustained workload, fed on every strap, so a chip has 2.816% of the
+3% left for its own grid.
+
+======= ========================================= ======================
+corner  insertion delay, ns                       pinega_hec_compact
+======= ========================================= ======================
+slow    core_clk registers, mean                  2.012
+slow    reg_clk registers, mean                   0.589
+typ     core_clk registers, mean                  1.273
+typ     reg_clk registers, mean                   0.370
+fast    core_clk registers, mean                  0.857
+fast    reg_clk registers, mean                   0.242
+======= ========================================= ======================
+
+The derivative's core_clk registers are clocked 0.10 ns later at the slow
+corner than the frozen design's and 0.07 ns later than the ECO's. A chip
+that takes the derivative balances to this column, and its port registers
+lie within 0.19 ns of the mean.
 
 Timing models
 -------------

@@ -1,6 +1,86 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``pinega_hec_compact``, the coder in a second chip's slot
+of 1,980 x 990 um, 23.4% less die area than the released design, laid out
+on the updated kit from synthesis on. The RTL, the constraints and the test
+protocol are the released ones. The frozen design's routed DEF is still the
+file that release 1.0 signed off, and the ECO's measured results are
+unchanged. The release is the commit that adds this section. Its ``make
+signoff`` run was made on a clean checkout of commit c058b60, the last
+commit that changes a file that the build reads; the commits after it change
+documents and run records only.
+
+What changed
+~~~~~~~~~~~~
+
+* The flow's settings take a derivative's configuration
+  (``flow/pinega_hec_compact.tcl``), which sets the updated kit copy, a
+  given die, the halo on the band side, the south row's gap, the utilization
+  that the floorplan check holds and the placement density. ``make
+  compact-STAGE`` runs the flow into ``build/compact``. The scripts' other
+  figures and every object they find by query are shared.
+* A closure ECO (``eco/closure.mk``) runs the kit update's repair, route and
+  finishing scripts on the derivative's routed database, timed at three
+  corners and in three modes with the extraction scaled as sign-off scales
+  it, and with electrical repair aimed 30% below each slew limit.
+* Every stage names the kit files that it reads in its log, and
+  ``scripts/check_kit.py`` holds them to the updated kit copy. The
+  derivative's sign-off configuration carries two kit faults.
+* The floorplan check reads its targets from each design's configuration,
+  and CI runs it on both outlines.
+* The shifting bench of the pattern simulation pulses the clocks for the
+  tester's 20 ns. The fixed set and the planted faults gave the same results
+  as release 1.2's 0.05 ns pulse.
+* ``make signoff`` builds, signs off and checks all three designs, with the
+  derivative's flow beside the frozen design's, and writes the views and
+  patterns of all three.
+* The views' SDC check matches an end whose two worst paths tie by the end
+  alone when the slacks agree. On the derivative two setup paths to one
+  register differ by 15 fs, and the two timers named different starts.
+* The floorplan page gives the released middle band as 827.3 um and the
+  gaps between macros as 68.1 and 68.2 um, from the flow's floorplan.
+
+What was run
+~~~~~~~~~~~~
+
+============================================ ====================================
+run                                          result
+============================================ ====================================
+``make signoff`` on a clean checkout of      SIGNOFF PASS for ``pinega_hec``,
+c058b60: three designs built, three          ``pinega_hec_eco`` and
+sign-off runs, own checks, views and their   ``pinega_hec_compact`` in func,
+checks, stuck-at patterns, the fixed set     shift and capture; every own check,
+shifted and every pattern loaded in          views check, pattern simulation and
+parallel on each routed netlist, planted     planted-fault check passed; test
+faults                                       coverage 97.36%, 97.36% and 97.25%;
+                                             248 minutes
+``signoff run ... --release`` of the three   SIGNOFF PASS, all three (the
+configurations on that run's build           frozen design's after a first try
+                                             ahead of its views failed on its
+                                             views faults)
+``make ci`` (CI on every landing)            passed
+============================================ ====================================
+
+Known limits
+~~~~~~~~~~~~
+
+* The derivative's func hold at the fast corner is +0.029 ns, 6 ps under
+  the frozen design's, and its flow leaves slew at the SRAM address pins to
+  the closure ECO.
+* The kit check does not cover the power grid stage, which reads no kit
+  file, or the GDS stream's LEF and GDS.
+* No chip-level run has read the views of any design.
+* The ECO's frozen comparison still starts from its swap stage: read from
+  the frozen routed database, the sign-off command's version 1.6d still
+  counted 10,691 changes.
+
+The results are in the README and in the run records Release, Compact
+derivative and Stuck-at patterns.
+
 Release 1.2
 -----------
 

@@ -47,4 +47,13 @@ capture, frozen as built    timing only   +3.861    0.000     +0.035    0       
 ECO, three-mode repair      sign-off      +0.369    0.000     +0.050    0          0       1,336,652 (55%)      eco.rst
 stuck-at patterns, both     patterns      \-        \-        \-        \-         \-      \-                   atpg.rst
 make signoff 1.1, both      sign-off      +0.369    0.000     +0.035    0          0       \-                   release.rst
+compact, placed             placement     +0.636    0.000     -0.613    0          \-      1,273,008 (69%)      compact.rst
+compact, tree               clock tree    +0.229    0.000     +0.049    \-         \-      1,329,501 (72%)      compact.rst
+compact, global             global route  +0.019    0.000     +0.050    0          \-      1,330,263 (72%)      compact.rst
+compact, routed             route         +0.442    0.000     +0.054    0          0       1,330,312 (72%)      compact.rst
+compact, first sign-off     sign-off      \-        \-        \-        0          0       \-                   compact.rst
+compact, ECO, no margin     route         +0.342    0.000     +0.050    0          0       \-                   compact.rst
+compact, ECO, slew margin   route         +0.342    0.000     +0.050    0          0       1,330,508 (72%)      compact.rst
+compact, recorded           sign-off      +0.412    0.000     +0.029    0          0       71.8% utilization    compact.rst
+make signoff 1.3, three     sign-off      +0.369    0.000     +0.029    0          0       \-                   release.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================

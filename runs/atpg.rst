@@ -36,29 +36,38 @@ proven untestable (redundant, tied and test_mode), and counts the macro and
 aborted classes against the design. Read-back detections are a class of
 their own.
 
-================================ ================ ================ ================
-class                            release 1.1      ``pinega_hec``   ``pinega_hec_eco``
-================================ ================ ================ ================
-faults, collapsed                148,001          148,001          148,001
-chain (flush, pattern 0)         35,602           35,876           35,876
-capture and reset patterns       97,187           97,194           97,194
-read-back patterns               none             5,086            5,077
-redundant                        1,201            1,199            1,199
-tied                             4,870            4,870            4,870
-test_mode                        32               32               32
-macro                            6,797            1,754            1,754
-aborted                          2,312            1,990            1,999
-fault coverage                   89.72%           93.35%           93.34%
-test coverage                    93.58%           97.36%           97.36%
-patterns                         2,574            4,150            4,138
-read-back patterns               none             1,576            1,579
-run time                         203 s, 4 threads 997 s, 7 threads 1,007 s, 7 threads
-================================ ================ ================ ================
+========================== ================ ================ ================== ======================
+class                      release 1.1      ``pinega_hec``   ``pinega_hec_eco`` ``pinega_hec_compact``
+========================== ================ ================ ================== ======================
+faults, collapsed          148,001          148,001          148,001            147,416
+chain (flush, pattern 0)   35,602           35,876           35,876             35,542
+capture and reset patterns 97,187           97,194           97,194             96,719
+read-back patterns         none             5,086            5,077              5,164
+redundant                  1,201            1,199            1,199              1,205
+tied                       4,870            4,870            4,870              4,870
+test_mode                  32               32               32                 30
+macro                      6,797            1,754            1,754              1,730
+aborted                    2,312            1,990            1,999              2,156
+fault coverage             89.72%           93.35%           93.34%             93.22%
+test coverage              93.58%           97.36%           97.36%             97.25%
+patterns                   2,574            4,150            4,138              4,232
+read-back patterns         none             1,576            1,579              1,578
+run time                   203 s, 4 threads 997 s, 7 threads 1,007 s, 7 threads 1,959 s, 5 threads
+========================== ================ ================ ================== ======================
 
 Release 1.1's column is the frozen design. Its ECO had the same classes. The
 ECO's netlist differs in drive strengths, buffers and diodes, so its
 patterns differ slightly, and nine more of its scan-enable faults stay
 aborted.
+
+The derivative's column comes from the ``make signoff`` run of release 1.3,
+in which the three designs ran side by side at 5 threads each; the frozen
+design and the ECO gave the classes of their columns there again, in 1,959
+and 1,962 s. The derivative's netlist is the same RTL through its own
+placement, tree and repair on the updated kit, with 585 fewer collapsed
+faults. 2,015 of its 2,156 aborted faults are on scan enable (1,865 in the
+frozen design), 1,190 of them where D comes from later cells of the same
+chain.
 
 Memory read-back
 ----------------

@@ -149,3 +149,48 @@ it in 15 items, among them::
 ``tests/faults/compact_installed_kit.sh`` repeats that through the
 floorplan in about 45 s, as a fault of the derivative's sign-off
 configuration.
+
+Sign-off
+--------
+
+The second sign-off run, on the closure ECO's layout, failed only its two
+kit faults, whose commands could not pass without the fault in the
+sign-off command's copy of the project (one planted the fault itself, the
+other read stage databases over 1 MB that the copy leaves out), and the
+record, which had no row for the derivative yet. The faults are now planted
+by a patch and a build step, and the withdrawn buffer is looked for in the
+finished layout alone. The run with ``--record`` then passed and wrote the
+derivative's 17 figures to runs/signoff.csv::
+
+    SIGNOFF PASS pinega_hec_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+======================== ============================= =============================
+figure                   ``pinega_hec``, release 1.2   ``pinega_hec_compact``
+======================== ============================= =============================
+die                      1959.72 x 1306.48 um          1980.00 x 990.00 um
+placed cells             32,378                        31,820
+utilization, routed      54.2%                         71.8%
+wire length              1,818,660 um                  1,643,884 um
+setup, func              +0.382 / +1.387 / +1.909 ns   +0.412 / +1.370 / +1.902 ns
+hold, func               +0.171 / +0.089 / +0.035 ns   +0.142 / +0.073 / +0.029 ns
+port skew                162 ps                        186 ps
+static IR drop           0.103% (1.24 mV)              0.184% (2.21 mV)
+======================== ============================= =============================
+
+Slack is given at the slow, typical and fast corners. Power on the
+sustained workload, by group, beside the released design and its ECO:
+
+================ ============== ================== ======================
+group            ``pinega_hec`` ``pinega_hec_eco`` ``pinega_hec_compact``
+================ ============== ================== ======================
+clock            17.4 mW        17.6 mW            16.7 mW
+macros           23.6 mW        23.6 mW            23.6 mW
+sequential       14.9 mW        15.0 mW            15.0 mW
+combinational    4.2 mW         4.6 mW             4.5 mW
+total            60.1 mW        60.8 mW            59.8 mW
+================ ============== ================== ======================
+
+The clock group is 0.7 mW under the frozen design's and the combinational
+group 0.3 mW over it. The static drop is higher than the released design's,
+with 14 and 15 TopMetal2 straps on the two rails instead of 19, and stays far
+under the 3% limit.

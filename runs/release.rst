@@ -1,5 +1,127 @@
-Releases: sign-off of both designs and the hand-off
-===================================================
+Releases: sign-off of the designs and the hand-off
+==================================================
+
+Release 1.3
+-----------
+
+Release 1.3 rests on a ``make signoff`` from a clean checkout of commit
+c058b60, outside the project's own folder, and a ``signoff run ...
+--release`` of each of the three configurations on the build of that run,
+from a second checkout of the same commit beside the locked limits.
+
+An earlier such run, started on commit f937aca, was moved to c058b60 during
+its sign-off stage, when a development run of the derivative's views had
+found the views' SDC check failing on a tie between two paths to one end
+(c058b60 changes only ``scripts/check_views_sdc.py``). It gave SIGNOFF PASS
+for the three designs and passed every own check, and the machine was then
+shut down while it wrote the views; its build and logs were lost with the
+machine's cache, along with release runs started on its build. Nothing of it
+is counted here. The run below was started anew on c058b60.
+
+Confirming run
+~~~~~~~~~~~~~~
+
+``make signoff`` started at 12:26 UTC. It built the kit copy, then the
+frozen design (45 minutes to GDS) beside the derivative (63 minutes to GDS,
+then 25 minutes of closure ECO), and signed off the frozen design beside the
+kit update's ECO and the derivative, then the ECO, each in func, shift and
+capture::
+
+    SIGNOFF PASS pinega_hec: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 31 passed; not applicable: lock, rebuilt, levels
+
+The three sign-off runs ended 102, 120 and 132 minutes into the run. Their
+figures equal those recorded in runs/signoff.csv (record 19 of 19 each) and
+those of the README's table. The lock item had no locked limits to compare
+in that checkout, which lies outside the project's folder; the release runs
+below compared them.
+
+The own checks passed on all three designs::
+
+    DEF PASS build/flow/9_final.def equals release 1.0's routed DEF
+    LATENCY PASS worst 8 cycles over 120 samples, limit 12
+    TABLES PASS 6 core resets, 5 and 4 of them during table reads
+    SWAP PASS 116102 instances, 6377 swapped by the table, nothing else changed
+    ok    moved cells: 26001 kept standard cells, 0 moved, 0 removed, 0.00% (limit 5.00%)
+    ECO PASS
+    ok    die 1980.00 x 990.00 um is exactly 1980.00 x 990.00 um, long side east-west
+    ok    starting utilization 68.64% within 1 point of 69% (cells and macros over the core)
+    KIT PASS build/compact/eco/4_final.v instantiates 44 kit cells, no withdrawn cell
+    KIT PASS build/compact used build/kit_update in every stage through eco
+    SCAN PASS 8 chains, 3256 cycles at 40 ns                      (each design)
+    SCAN PASS resets: rst_n clears 656 cells and reg_rst_n 10, as described
+
+with the floorplan targets of the frozen design and of the derivative met,
+and the four-state run and the table drivers passing on each netlist
+(``XCHECK PASS``, ``TABLES PASS``). The views of each design took about 3
+minutes, and every views check passed: 9 SPEF corners, 3 abstracts, 27
+model checks and 27 SDC checks. The derivative's::
+
+    ABSTRACT PASS build/views/pinega_hec_compact/pinega_hec_compact.lef: 1980.00 x 990.00 um, 227 pins, obstructions over Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+    VIEWS PASS build/views/pinega_hec_compact/pinega_hec_compact_slow_1p08V_125C.spef: 32057 nets, 309.35 pF, sign-off extraction times 1.12
+    MODEL PASS func slow_1p08V_125C: 223 ports, 440 checks, worst optimism +0.003 ns (scan_out[6] setup), insertion core_clk +0.000/+0.000, reg_clk +0.000/+0.000 ns
+    SDC PASS func fast_1p32V_m40C: 19471 ends, ... largest at one end -0.0030 ns (output setup at pkt_data[20])
+
+The stuck-at patterns of the three designs were generated side by side at
+5 threads each (33 minutes) and simulated at 5 processes each::
+
+    ATPG PASS pinega_hec test coverage 97.36% against at least 95.00%
+    ATPG PASS pinega_hec_eco test coverage 97.36% against at least 95.00%
+    ATPG PASS pinega_hec_compact test coverage 97.25% against at least 95.00%
+    PATTERNS PASS 321 of 4150 patterns of pinega_hec, 1232449 bits compared, 40.6 min on 5 processes
+    PATTERNS PASS 321 of 4138 patterns of pinega_hec_eco, 1239590 bits compared, 40.6 min on 5 processes
+    PATTERNS PASS 321 of 4232 patterns of pinega_hec_compact, 1231775 bits compared, 41.0 min on 5 processes
+    PARALLEL PASS 4149 of 4150 patterns of pinega_hec (capture 2565, readback 1576, reset 8), 16782955 bits compared, 4.0 min on 5 processes
+    PARALLEL PASS 4137 of 4138 patterns of pinega_hec_eco (capture 2550, readback 1579, reset 8), 16737901 bits compared, 4.0 min on 5 processes
+    PARALLEL PASS 4231 of 4232 patterns of pinega_hec_compact (capture 2645, readback 1578, reset 8), 17116810 bits compared, 3.9 min on 5 processes
+    PLANTED PASS 20 faults, 8 of them detected by readback patterns only, 1 on a macro input pin   (each design)
+
+The shifting bench pulses the clocks for the tester's 20 ns in this release.
+The frozen design's and the ECO's classes, pattern counts and simulated bits
+equal release 1.2's. The derivative's macro-pin fault is
+``u_buffer.u_ram_low.u_macro/A_DIN[31]`` stuck at 1.
+
+``make signoff`` ended with status 0 after 14,902 s (248 minutes), 61 more
+than release 1.2's 187. The third design's flow and closure ECO ran beside
+the frozen flow; the pattern generation took 33 minutes against 17, and the
+fixed set 41 minutes against 26, at 5 processes a design instead of 7; and
+from 14:20 to 15:45 the three release runs below shared the machine at 4
+threads each. The run ended 4 hours 8 minutes after it started, inside the
+six working hours of a session.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` ran for the three
+configurations on the build of that ``make signoff`` run, from a checkout of
+commit c058b60 beside the locked limits, each into its own output folder at
+4 threads, beside the run's own later steps. The derivative's (32 minutes)
+and the ECO's (34 minutes) were started once their sign-off runs had passed.
+The frozen design's was started as soon as its own had passed, and failed
+its faults check alone, since the two views faults run only in a release
+run and read the views' copy of the sign-off extraction, which ``make
+signoff`` had not yet written::
+
+    ERROR faults       6 of 7 items passed, 267 s
+            error views_drop_budget: the command fails without the fault: Error: check_views_sdc.tcl, 37 build/views/pinega_hec/signoff/parasitics/slow_1p08V_125C.spef is missing
+    SIGNOFF FAIL pinega_hec (not signed off): 30 passed; failed: faults; not applicable: frozen, rebuilt, levels
+
+Started again once the views checks had passed, it took 37 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 234 s
+    PASS  record       19 of 19 items passed, 0 s
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS pinega_hec: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pinega_hec_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+The derivative's faults check passed 3 of 3 (its two kit faults and the
+die height) and the ECO's 7 of 7. All three reports carry ``"release":
+true`` and nothing not run. The kit's extra DRC rules are left out of a
+release run of a design this size by the command itself, so they were not
+run for any of the three designs.
 
 Release 1.2
 -----------

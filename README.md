@@ -6,7 +6,10 @@ from the predictor on two lanes, codes four column segments of the swath as
 independent images in band-interleaved-by-pixel order, and sends packets of
 64-bit words to the mass-memory controller. It is built in IHP SG13G2 at
 115 MHz as one flat hard block, `pinega_hec`, with six SRAM macros, and
-carried through a late kit update by ECO as `pinega_hec_eco`.
+carried through a late kit update by ECO as `pinega_hec_eco`. A derivative,
+`pinega_hec_compact`, lays the same netlist out in a second chip's slot of
+1,980 x 990 um on the updated kit (doc/floorplan.rst, The compact
+derivative).
 
 ![routed layout](doc/images/layout.png)
 
@@ -18,82 +21,84 @@ review in [doc/design_review.rst](doc/design_review.rst) and the release
 notes in [doc/release.rst](doc/release.rst). The runs of the flow and the
 ECO are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** Release 1.2 raises the stuck-at test coverage of both
-designs from 93.58% to 97.36% with memory read-back patterns, a stated
-scan-in fill and a cross-clock rule in the chain flush. It changes only the
-pattern generator, the test protocol, the pattern simulation and their
-documents; the RTL, the flow, the constraints and both databases are those
-of release 1.1. `make signoff` on a clean checkout of commit 2ee03b6
-rebuilt the frozen design, the kit copy and the ECO, and gave SIGNOFF PASS
-for `pinega_hec` on the installed kit and for `pinega_hec_eco` on the
-updated kit, each in the modes func, shift and capture. Every own check,
-views check, pattern generation, pattern simulation and planted-fault check
-of that run passed, and `signoff run --release` then passed for both
-configurations on its build (runs/release.rst).
-Nothing stands in `signoff/pending`: the one own check that release 1.1
-missed, the coverage target, is met. The releases are described in
-doc/release.rst.
+**Sign-off.** Release 1.3 adds `pinega_hec_compact`, the coder laid out for
+a second chip's slot of 1,980 x 990 um on the updated kit, as a third design
+built by the same scripts with its own configuration. The released design
+and its ECO stay as release 1.2 signed them off. `make signoff` on a clean
+checkout of commit c058b60 rebuilt the frozen design, the kit copy, the
+ECO and the derivative, and gave SIGNOFF PASS for all three, each in the
+modes func, shift and capture. Every own check, views
+check, pattern generation, pattern simulation and planted-fault check of
+that run passed, and `signoff run --release` then passed for the three
+configurations on its build (the frozen design's at its second start, the
+first having run ahead of the views that two of its faults read;
+runs/release.rst). The run took 248 minutes. Nothing stands in
+`signoff/pending`. The releases are described in doc/release.rst.
 
 ## Targets and results
 
-The frozen design is timed on the installed kit and the ECO on the updated
-kit copy. Every figure comes from that `make signoff` run on commit
-2ee03b6, whose sign-off figures equal those recorded in
-[runs/signoff.csv](runs/signoff.csv), except the latency, which
-`make latency` measures on the RTL. The frozen design's routed DEF is the
-same file as release 1.0's. The ECO's record is [runs/eco.rst](runs/eco.rst)
-and the patterns' record [runs/atpg.rst](runs/atpg.rst).
+The frozen design is timed on the installed kit, and the ECO and the
+derivative on the updated kit copy. Every figure comes from that `make
+signoff` run on commit c058b60, whose sign-off figures equal those recorded
+in [runs/signoff.csv](runs/signoff.csv), except the latency, which `make
+latency` measures on the RTL that all three share. The frozen design's routed
+DEF is the same file as release 1.0's. The ECO's record is
+[runs/eco.rst](runs/eco.rst), the derivative's
+[runs/compact.rst](runs/compact.rst) and the patterns'
+[runs/atpg.rst](runs/atpg.rst).
 
-| target | limit | `pinega_hec`, installed kit | `pinega_hec_eco`, updated kit | status |
-|---|---|---|---|---|
-| throughput, sustained workload, both lanes | at least 200 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | met |
-| one segment alone (review R3) | 57.5 Msamples/s stated | 57.56 Msamples/s | 57.56 Msamples/s | met |
-| latency, acceptance to Golomb codeword in the packer | at most 12 cycles | 8 cycles (RTL) | same RTL | met |
-| packet stream against the model, 12 runs | bit for bit, RTL and netlists | 12 of 12 on the RTL, gate simulation passed | gate simulation passed | met |
-| line and branch coverage | 90% | 100% lines, 99.2% branches | same | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors, all equivalent) | same | met |
-| four-state reset run, control outputs known | no unknown | none unknown on the RTL and the routed netlist | none unknown on the ECO netlist | met |
-| code tables under a core reset (R13) | inputs change only at clock edges | no asynchronous reset ahead of either table in the routed netlist; none between edges in simulation | none in the ECO netlist | met |
-| register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | met |
-| setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | +0.369 / +1.375 / +1.900 ns | met |
-| hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | met |
-| recovery slack, func, slow / typical / fast | at least 0 | +3.916 / +5.687 / +6.702 ns | +4.476 / +6.025 / +6.913 ns | met |
-| setup slack, shift, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | met |
-| recovery slack, shift, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
-| hold slack, shift, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.210 / +0.113 / +0.050 ns | met |
-| setup slack, capture, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | met |
-| recovery slack, capture, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | met |
-| hold slack, capture, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | met |
-| port skew against the mean arrival | 300 ps | 162 ps | 156 ps | met |
-| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.947 / 1.235 / 0.834 ns | recorded |
-| reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.549 / 0.345 / 0.228 ns | recorded |
-| starting utilization | 52%, within 1 point (`make check-floorplan`) | 51.9% at the floorplan, 54.2% routed | floorplan kept | met |
-| die area, 3:2 | `die_area_um2` at most 2,600,000 | 2,560,335 um2 (1,959.72 x 1,306.48 um) | unchanged | met |
-| placed cells | about 32,000 | 32,378 | 32,390 | met |
-| static IR drop per rail | 3% | 0.103% (1.24 mV) | 0.101% (1.21 mV) | met |
-| power, workload | none | 60.1 mW | 60.8 mW | recorded |
-| routing checker, DRC | no marker | 0, 0 | 0, 0 | met |
-| LVS | clean | clean | clean | met |
-| equivalence, crossings, structure, electrical, antennas | pass | pass | pass | met |
-| frozen routed DEF (R20) | equal to release 1.0's | equal, SHA-256 609f889e (`make frozen-def`) | | met |
-| withdrawn cells in the netlist | none (kit update) | 3,769 `sg13g2_buf_1`, 2,608 `sg13g2_inv_1` | 0 | met |
-| macros, pins and outline | unchanged (kit update) | | unchanged (`make eco-check`, sign-off `frozen`) | met |
-| kept standard cells moved | at most 5% (kit update) | | 0 of 26,001 (0.00%) | met |
-| cells added, resized and moved by the ECO | none | | 6,377 swapped (2,070 of them moved), 5 buffers (3 for shift hold) and 7 antenna diodes added, 9,221 nets rerouted | recorded |
-| hand-off SPEF against the sign-off extraction | equal, net by net | 3 of 3 corners | 3 of 3 corners | met |
-| LEF abstract against the routed database | outline, pins, obstructions | pass | pass | met |
-| Liberty models against flat timing, 3 modes x 3 corners (R18, R19) | at most 10 ps optimistic; insertion within 20 ps | +0.003 ns optimism at most, insertion within 0.001 ns | +0.003 ns, within 0.001 ns | met |
-| models' worst pessimism by port group: reset, residual, packet, register, scan | reported; above 0.3 ns explained | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.001, 0.002, 0.003 ns | met |
-| views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 1.9 ps | within 4.0 ps | met |
-| chain description and scan shift, all eight chains | cell order and resets as described | 8 of 8, both resets clear the listed cells | 8 of 8, same | met |
-| chain test (flush, pattern 0) | fault-simulated in shift, fill and scan-in stated | 35,876 faults detected | 35,876 | recorded |
-| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,194, 5,086, 1,199, 4,870, 32, 1,754, 1,990 of 148,001 | 97,194, 5,077, 1,199, 4,870, 32, 1,754, 1,999 of 148,001 | recorded |
-| stuck-at test coverage (fault coverage) | at least 95% | 97.36% (93.35%) | 97.36% (93.34%) | met |
-| stuck-at patterns: flush, capture and reset, read-back | | 1, 2,573, 1,576 | 1, 2,558, 1,579 | recorded |
-| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,232,449 bits, none differ | 1, 256 (all six macros), 64; 1,239,590 bits, none differ | met |
-| every pattern in the gate simulator, parallel load | every unmasked bit | 4,149 of 4,150 (all but the flush); 16,782,955 bits, none differ | 4,137 of 4,138; 16,737,901 bits, none differ | met |
-| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_DIN[21]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | met |
-| record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | met |
+| target | limit | `pinega_hec`, installed kit | `pinega_hec_eco`, updated kit | `pinega_hec_compact`, updated kit | status |
+|---|---|---|---|---|---|
+| throughput, sustained workload, both lanes | at least 200 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | met |
+| one segment alone (review R3) | 57.5 Msamples/s stated | 57.56 Msamples/s | 57.56 Msamples/s | 57.56 Msamples/s | met |
+| latency, acceptance to Golomb codeword in the packer | at most 12 cycles | 8 cycles (RTL) | same RTL | same RTL | met |
+| packet stream against the model, 12 runs | bit for bit, RTL and netlists | 12 of 12 on the RTL, gate simulation passed | gate simulation passed | gate simulation passed | met |
+| line and branch coverage | 90% | 100% lines, 99.2% branches | same | same | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (three survivors, all equivalent) | same | same | met |
+| four-state reset run, control outputs known | no unknown | none unknown on the RTL and the routed netlist | none unknown on the ECO netlist | none unknown on its netlist | met |
+| code tables under a core reset (R13) | inputs change only at clock edges | no asynchronous reset ahead of either table in the routed netlist; none between edges in simulation | none in the ECO netlist | none in its netlist | met |
+| register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | same RTL | met |
+| setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | +0.369 / +1.375 / +1.900 ns | +0.412 / +1.370 / +1.902 ns | met |
+| hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | +0.142 / +0.073 / +0.029 ns | met |
+| recovery slack, func, slow / typical / fast | at least 0 | +3.916 / +5.687 / +6.702 ns | +4.476 / +6.025 / +6.913 ns | +4.553 / +6.090 / +6.958 ns | met |
+| setup slack, shift, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | +4.966 / +6.457 / +7.306 ns | met |
+| recovery slack, shift, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | +4.625 / +6.226 / +7.149 ns | met |
+| hold slack, shift, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.210 / +0.113 / +0.050 ns | +0.142 / +0.073 / +0.029 ns | met |
+| setup slack, capture, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | +4.966 / +6.457 / +7.306 ns | met |
+| recovery slack, capture, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | +4.625 / +6.226 / +7.149 ns | met |
+| hold slack, capture, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | +0.142 / +0.073 / +0.029 ns | met |
+| port skew against the mean arrival | 300 ps | 162 ps | 156 ps | 186 ps | met |
+| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.947 / 1.235 / 0.834 ns | 2.012 / 1.273 / 0.857 ns | recorded |
+| reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.549 / 0.345 / 0.228 ns | 0.589 / 0.370 / 0.242 ns | recorded |
+| starting utilization | 52%, within 1 point (`make check-floorplan`); derivative 69%, within 1 point | 51.9% at the floorplan, 54.2% routed | floorplan kept | 68.6% at the floorplan, 71.8% routed | met |
+| die area, 3:2 | `die_area_um2` at most 2,600,000 | 2,560,335 um2 (1,959.72 x 1,306.48 um) | unchanged | | met |
+| derivative die, width, height and area (R27) | at most 1,980 um, 990 um and 1,960,200 um2 | | | 1,980.00 x 990.00 um, 1,960,200 um2 | met |
+| placed cells | about 32,000 | 32,378 | 32,390 | 31,820 | met |
+| static IR drop per rail | 3% | 0.103% (1.24 mV) | 0.101% (1.21 mV) | 0.184% (2.21 mV) | met |
+| power, workload | none | 60.1 mW | 60.8 mW | 59.8 mW | recorded |
+| power by group: clock, macros, sequential, combinational | none | 17.4, 23.6, 14.9, 4.2 mW | 17.6, 23.6, 15.0, 4.6 mW | 16.7, 23.6, 15.0, 4.5 mW | recorded |
+| routing checker, DRC | no marker | 0, 0 | 0, 0 | 0, 0 | met |
+| LVS | clean | clean | clean | clean | met |
+| equivalence, crossings, structure, electrical, antennas | pass | pass | pass | pass | met |
+| frozen routed DEF (R20) | equal to release 1.0's | equal, SHA-256 609f889e (`make frozen-def`) |  |  | met |
+| withdrawn cells in the netlist | none (kit update) | 3,769 `sg13g2_buf_1`, 2,608 `sg13g2_inv_1` | 0 | 0 | met |
+| macros, pins and outline | unchanged (kit update) |  | unchanged (`make eco-check`, sign-off `frozen`) |  | met |
+| kept standard cells moved | at most 5% (kit update) |  | 0 of 26,001 (0.00%) |  | met |
+| cells added, resized and moved by the ECO | none |  | 6,377 swapped (2,070 of them moved), 5 buffers (3 for shift hold) and 7 antenna diodes added, 9,221 nets rerouted | closure ECO: 13 buffers on 9 nets, 22 nets rerouted | recorded |
+| hand-off SPEF against the sign-off extraction | equal, net by net | 3 of 3 corners | 3 of 3 corners | 3 of 3 corners | met |
+| LEF abstract against the routed database | outline, pins, obstructions | pass | pass | pass | met |
+| Liberty models against flat timing, 3 modes x 3 corners (R18, R19) | at most 10 ps optimistic; insertion within 20 ps | +0.003 ns optimism at most, insertion within 0.001 ns | +0.003 ns, within 0.001 ns | +0.003 ns, within 0.001 ns | met |
+| models' worst pessimism by port group: reset, residual, packet, register, scan | reported; above 0.3 ns explained | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.002, 0.002, 0.003 ns | met |
+| views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 1.9 ps | within 4.0 ps | within 3.0 ps | met |
+| chain description and scan shift, all eight chains | cell order and resets as described | 8 of 8, both resets clear the listed cells | 8 of 8, same | 8 of 8, same | met |
+| chain test (flush, pattern 0) | fault-simulated in shift, fill and scan-in stated | 35,876 faults detected | 35,876 | 35,542 | recorded |
+| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,194, 5,086, 1,199, 4,870, 32, 1,754, 1,990 of 148,001 | 97,194, 5,077, 1,199, 4,870, 32, 1,754, 1,999 of 148,001 | 96,719, 5,164, 1,205, 4,870, 30, 1,730, 2,156 of 147,416 | recorded |
+| stuck-at test coverage (fault coverage) | at least 95% | 97.36% (93.35%) | 97.36% (93.34%) | 97.25% (93.22%) | met |
+| stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,573, 1,576 | 1, 2,558, 1,579 | 1, 2,653, 1,578 | recorded |
+| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,232,449 bits, none differ | 1, 256 (all six macros), 64; 1,239,590 bits, none differ | 1, 256 (all six macros), 64; 1,231,775 bits, none differ | met |
+| every pattern in the gate simulator, parallel load | every unmasked bit | 4,149 of 4,150 (all but the flush); 16,782,955 bits, none differ | 4,137 of 4,138; 16,737,901 bits, none differ | 4,231 of 4,232; 17,116,810 bits, none differ | met |
+| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_DIN[21]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_buffer.u_ram_low.u_macro/A_DIN[31]` stuck at 1) | met |
+| record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | 19 of 19 | met |
 
 ## What is closed and what is open
 
@@ -101,12 +106,15 @@ Closed: the specification, the reference model and its code sets, the RTL
 (frozen at 66049c0), the testbench with all twelve runs, coverage and
 mutants, the constraints of the three modes, the flow from synthesis to
 GDS, the late kit update applied by script and carried through by ECO on the
-frozen database with hold repaired in every mode, both designs signed off
-from one clean `make signoff`, the release runs, the hand-off views of both
-designs with one-sided model checks and SDC checks, the chain description,
-and the stuck-at patterns with memory read-back, above the coverage target
-on both designs, with their gate simulation. Three mutants can
-survive and cannot change an output (tb/README.rst says why).
+frozen database with hold repaired in every mode, the compact derivative
+built on the updated kit by the same scripts with its own configuration and
+closed by a scripted ECO on its routed database, all three designs signed
+off from one clean `make signoff`, the release runs, the hand-off views of
+all three with one-sided model checks and SDC checks, the chain
+description, and the stuck-at patterns with memory read-back, above the
+coverage target on all three designs, with their gate simulation at the
+tester's pulse. Three mutants can survive and cannot change an output
+(tb/README.rst says why).
 
 Open or limited:
 
@@ -117,13 +125,16 @@ Open or limited:
   cells against the updated kit's Liberty, and counted each as a logic
   change. The ECO's frozen comparison therefore starts from its swap stage,
   and the project's own `scripts/check_swap.py` holds that stage to the
-  frozen database (runs/eco.rst).
-- The stuck-at patterns leave 1,754 faults in the macro class on each
-  design (mask pins stuck at 0, tied BIST pins, enables that stop every
-  write, and 383 address faults whose problems were unsatisfiable) and
-  about 1,990 aborted, 1,865 of them on scan enable, where a flop that takes
-  D while shifting mostly feeds back its own unknown power-up value through
-  later cells of its chain (runs/atpg.rst).
+  frozen database (runs/eco.rst). Tried again with the sign-off command's
+  version 1.6d on the release 1.3 build, from the frozen routed database:
+  still 10,691 changes, so the comparison still starts from the swap stage.
+- The stuck-at patterns leave 1,754 faults in the macro class on the frozen
+  design and its ECO and 1,730 on the derivative (mask pins stuck at 0, tied
+  BIST pins, enables that stop every write, and about 380 address faults
+  whose problems were unsatisfiable), and 1,990 to 2,156 aborted, 1,865 to
+  2,015 of them on scan enable, where a flop that takes D while shifting
+  mostly feeds back its own unknown power-up value through later cells of
+  its chain (runs/atpg.rst).
 - The gate simulation shifts only a fixed set of the patterns through the
   chains (the flush, 256 read-back and 64 other patterns); the rest are
   simulated with a parallel load, which forces each flop model's data net.
@@ -132,7 +143,16 @@ Open or limited:
   while the capture simulation keeps the exact rule; the parallel
   simulation of every capture pattern matched.
 - The ECO's views SDC reads the function mode's fast-corner setup 4.0 ps
-  from sign-off against its 5 ps limit. No chip-level run has read the views.
+  from sign-off against its 5 ps limit. No chip-level run has read the views
+  of any design.
+- The derivative's flow repairs on the extraction unscaled, so its slow
+  corner's slew at the SRAM address pins is left to the closure ECO, which
+  aims 30% below each slew limit (runs/compact.rst). Its hold in func at
+  the fast corner is +0.029 ns, 6 ps under the released design's.
+- The kit check reads the kit files that each stage names in its log. The
+  power grid stage reads none, and the GDS stream's LEF and GDS are not
+  named in a log, so the check does not cover them. The SRAM views are held
+  to their folder only, since the kit update leaves them as installed.
 
 ## Tools
 
@@ -146,16 +166,18 @@ IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both sign-off configurations read, model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, the pattern generator's self-test, the one-sided model check on recorded reports (release 1.0's model must fail), flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off |
+| `make ci` | the test command: every sign-off configuration read, model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, the pattern generator's self-test, the one-sided model check on recorded reports (release 1.0's model must fail), flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off; the derivative through placement with its floorplan check and kit check |
 | `make place`, `make gds` | the flow into `build/flow`, through placement or to GDS |
 | `make kit-update` | the late kit release, applied to a copy of the kit under `build/kit_update` |
 | `make eco` | the ECO on the frozen routed database into `build/eco`, one saved database for each stage |
-| `make signoff` | a clean build of both designs to GDS, both sign-off runs, the project's own checks on both, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults |
-| `make frozen-checks`, `make eco-checks` | the own checks of each design: the frozen DEF against release 1.0's, floorplan target, latency, table reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`) |
+| `make compact-STAGE`, `make compact-eco` | the derivative's flow into `build/compact` through a stage (`synth` to `gds`), and its closure ECO into `build/compact/eco` |
+| `make signoff` | a clean build of all three designs to GDS, the three sign-off runs, the project's own checks on each, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults; 248 minutes for release 1.3 on 15 cores, with the three release runs beside it |
+| `make frozen-checks`, `make eco-checks`, `make compact-checks` | the own checks of each design: the frozen DEF against release 1.0's, floorplan target, latency, table reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`); for the derivative its floorplan targets and the kit check (`make check-floorplan-compact`, `make kit-check-compact`) |
+| `make compact-images` | the derivative's layout picture and the congestion map of its trial global route, for doc/floorplan.rst |
 | `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
-| `make views` | GDS, LEF, a Liberty model for each mode and corner, SPEF, netlists, the SDC of each mode and the chain description of both designs under `build/views` |
+| `make views` | GDS, LEF, a Liberty model for each mode and corner, SPEF, netlists, the SDC of each mode and the chain description of each design under `build/views` |
 | `make views-check` | for each design: SPEF against the sign-off extraction, the abstract against the routed database, each mode's and corner's model against flat timing (one-sided), each mode's SDC against the sign-off run; tables in `build/views/NAME/check/summary.txt` |
-| `make atpg`, `make atpg-selftest` | stuck-at patterns and fault classes of both designs under `build/atpg`; the generator on a small netlist with known answers |
+| `make atpg`, `make atpg-selftest` | stuck-at patterns and fault classes of each design under `build/atpg`; the generator on small netlists with known answers |
 | `make pattern-sim-NAME`, `make pattern-load-NAME`, `make planted-NAME` | a fixed set of the patterns shifted through the routed netlist; every pattern with a parallel load; twenty detected faults planted in copies of it |
 | `make chains-NAME` | the chain description of a design from its routed database |
 | `make cases` | regenerates `tests/cases` from the model |
