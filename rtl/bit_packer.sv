@@ -77,11 +77,14 @@ module bit_packer
     assign code_mask = (26'd1 << in_code_length) - 26'd1;
     assign aligned = ({in_head, 46'd0} << (6'd29 - in_head_length)) | (BITS'(in_code & code_mask) << (7'(BITS) - total));
 
+    // The walker's stage registers have no reset and still hold the lengths
+    // of a cut image's items after a short core reset, so only the item's
+    // kind makes a length valid.
     always_ff @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             p1_valid <= 1'b0;
         end else begin
-            p1_valid <= (total != 7'd0) | (in_kind == ITEM_CLOSE);
+            p1_valid <= (in_kind == ITEM_CLOSE) | ((in_kind != ITEM_NONE) & (total != 7'd0));
         end
     end
 
