@@ -49,8 +49,13 @@ Each segment is an image in BIP order: pixel by pixel, bands 0 to ``Nz-1`` in
 each pixel, and the end flag on band ``Nz-1`` of the last pixel. The two
 segments of a lane may be interleaved in any way. Alternating between them
 gives one sample per cycle. A sample that follows a sample of its own segment
-in the next cycle is taken one cycle later. Input that breaks the BIP order
-gives an undefined stream for that segment but never stops the block.
+in the next cycle enters the pipeline one cycle later. The two-entry input
+buffer takes it while it has room, so ready falls only when both entries are
+full, and a lane fed one segment alone from idle takes samples at three
+consecutive edges and then at every other edge.
+
+Input that breaks the BIP order spoils the stream of that image only and
+never stops the block. The segment's next image is coded normally.
 
 Register port
 -------------
@@ -63,15 +68,22 @@ The register port is a four-phase handshake on ``reg_clk``:
    ``reg_error``. Both hold while ``reg_ack`` is high.
 3. The host lowers ``reg_req``. ``reg_ack`` then falls.
 
-A new request may be raised once ``reg_ack`` is low. The handshake relies on
-``reg_clk`` being slower than ``clk`` (25 against 115 MHz), so that a request
-that is low for one ``reg_clk`` cycle is always seen by the core. ``reg_rdata`` returns the
-read data, or for a write its status: 0 when done, 1 when refused.
-``reg_error`` is 0 for every access that the core completed, and 1 only for
-an access that a core reset cut off (see Resets). ``reg_rdata`` is undefined
-when ``reg_error`` is 1. An access takes about ten ``reg_clk`` cycles. A table
-access can wait up to about 20 core cycles more while its lane reads the flush
-words of a segment, and as long as ``pkt_ready`` holds the lane stalled.
+A new request may be raised once ``reg_ack`` is low. The period of
+``reg_clk`` must be more than three ``clk`` periods (26.1 ns at 115 MHz).
+The port starts a request only once its synchronized copy of the previous
+access's acknowledge has fallen, and the core lowers that acknowledge up to
+three ``clk`` cycles after the request falls, so with a shorter period a
+request that a core reset cuts off can start only after the reset and be
+acknowledged with ``reg_error`` at 0, not as the reset outcome table gives.
+
+``reg_rdata`` returns the read data, or for a write its status: 1 for a
+refused table write and 0 for every other write, writes to ID and to
+unlisted addresses included. ``reg_error`` is 0 for every access that the
+core completed, and 1 only for an access that a core reset cut off (see
+Resets). ``reg_rdata`` is undefined when ``reg_error`` is 1. An access takes
+about ten ``reg_clk`` cycles. A table access can wait up to about 20 core
+cycles more while its lane reads the flush words of a segment, and as long
+as ``pkt_ready`` holds the lane stalled.
 
 The request crosses into the core domain through a two-flop synchronizer of
 ``reg_req``. The field holding registers on the ``reg_clk`` side and the read
@@ -83,8 +95,9 @@ access and performs the access from that copy.
 Register map
 ------------
 
-``reg_addr`` is a word address. Unlisted addresses read as 0 and ignore
-writes; the access is acknowledged normally.
+``reg_addr`` is a word address. Unlisted addresses, and bits outside the
+listed fields, read as 0 and ignore writes. An access to an unlisted address
+is acknowledged normally.
 
 ============= ========= ====== =========== ===============================================
 address       name      access reset       fields
@@ -102,9 +115,14 @@ address       name      access reset       fields
 0xA00-0xBFF   TABLE1    RW     kept        lane 1 code table, word ``addr - 0xA00``
 ============= ========= ====== =========== ===============================================
 
-Out-of-range field values give an undefined stream for the segments that use
-them. The reset value of CODER is ``D = 16``, ``γ0 = 1``, ``γ* = 6``,
-``Umax = 18``.
+The reset column gives the value after ``rst_n``, and ``reg_rst_n`` changes
+no register. The reset value of CODER is ``D = 16``, ``γ0 = 1``, ``γ* = 6``,
+``Umax = 18``. Out-of-range field values spoil the images that open with
+them.
+
+A segment is open from the transfer of its first sample until its lane's
+ready rises at the end of its flush. STATUS[3:0] and the refusal of table
+writes follow this.
 
 Where requests meet
 -------------------
@@ -134,7 +152,8 @@ region of the shared buffer full                 that lane stalls; the other lan
 Resets
 ------
 
-``rst_n`` (core reset) alone:
+``rst_n`` (core reset) alone has these effects at any low time, a fraction
+of a ``clk`` cycle included:
 
 * clears both lanes, the assembler, the configuration registers and the core
   side of the handshake; open segments close without flush, and their
@@ -160,6 +179,10 @@ those cycles or not at all.
 * never starts an access in the core domain. An access that the core has
   already started is completed without an acknowledge.
 
+``reg_req`` must be low when ``reg_rst_n`` rises, so a host that is not reset
+with the port drops its open request. The port would take a request that is
+still high then as a new access.
+
 Outcome of each reset at each phase of an access:
 
 =========================================== ==================================================
@@ -183,6 +206,11 @@ register reset, request seen by core        the core completes the access withou
                                             starts a new access once the core has done so
 register reset, ack high                    ``reg_ack`` falls; the access stays performed once
 =========================================== ==================================================
+
+The port takes no request before the fifth ``reg_clk`` edge after
+``reg_rst_n`` rises or after the core domain has left a core reset. A
+request raised before then and cut off by ``rst_n`` ends as one raised while
+the core reset is held.
 
 No access is performed twice. An access acknowledged with ``reg_error`` at 0
 was performed exactly once, and its ``reg_rdata`` belongs to it alone. A
