@@ -8,11 +8,11 @@ predictor, takes mapped quantizer indices and sends packets of coded data to
 the mass-memory controller. The block is built in IHP SG13G2 at 115 MHz and
 hardened as one flat level, ``pinega_hec``.
 
-The swath is split into column segments, and each segment is coded as an
-independent image in band-interleaved-by-pixel (BIP) order. The top has
-``LANES`` lanes (2 in this build). Lane ``l`` codes segments ``2l`` and
-``2l+1`` and takes one sample per cycle when its input alternates between
-them. Ports and registers are listed in the Interface page.
+The swath is split into four column segments, and each segment is coded as
+an independent image in band-interleaved-by-pixel (BIP) order. Two lanes are
+built. Lane ``l`` codes segments ``2l`` and ``2l+1`` and takes one sample per
+cycle when its input alternates between them. Ports and registers are listed
+in the Interface page.
 
 Data flow
 ---------
@@ -144,10 +144,11 @@ bits    entry word
 8:0     continue: base address of the child node
 ======= ============================================================
 
-A flush word has the complete format (bit 31 is not read). The codewords are
-stored in the order in which they leave the block, already reversed, so that
-the ground decoder, which reads a segment from its end, sees a prefix-free
-code.
+A flush word has the complete format (bit 31 is not read). Bits above
+``n-1`` of a complete entry or a flush word, and bits 30:9 of a continue
+entry, are ignored. The codewords are stored in the order in which they
+leave the block, already reversed, so that the ground decoder, which reads a
+segment from its end, sees a prefix-free code.
 
 Capacity against the standard's code set
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -203,7 +204,10 @@ and the new state goes straight into the address of the same segment's next
 sample, which is then in S5. The code is known only in S4, so the input stage
 does not issue a sample in the cycle right after a sample of the same
 segment. Input that alternates between the lane's two segments runs at one
-sample per cycle (115 Msamples/s a lane). Input of one segment alone runs at
+sample per cycle (115 Msamples/s) while the other lane is idle. With both
+lanes busy and ``pkt_ready`` high, a lane loses up to about 80 cycles in
+20,000, because the assembler takes one word a cycle and a packer stalls
+with two of its three queue entries full. Input of one segment alone runs at
 half rate (57.5 Msamples/s), whatever the codes. The skid buffer makes up no
 lost cycle.
 
@@ -247,8 +251,11 @@ At the sample with the end flag the lane's ready falls. When the pipeline has
 drained, the lane emits the flush word of each of the sixteen prefixes (read
 from the table), each band's accumulator (read from the statistics SRAM) and
 the closing bit, and pads the last word, which ends the segment's last
-packet. Ready then rises again, ``Nz + 27`` cycles after the end sample was
-taken. The other segment of the lane waits during the flush, so a lane never
+packet. Counting the ``clk`` edge that transfers the end sample as edge 0,
+and with ``pkt_ready`` high, ready is first high again at edge ``Nz + 28``
+when the end sample enters the pipeline at once, and one or two edges later
+when it waits behind a sample of its own segment. Backpressure lengthens the
+flush. The other segment of the lane waits during the flush, so a lane never
 has two flushes pending.
 
 Packets
@@ -264,6 +271,11 @@ segment leave in order. The order between segments is free. When a region is
 full, the assembler stops accepting that segment's words, and that lane
 stalls. The words of a segment's next image also wait until the last packet
 of its previous image has left, so that a region never holds two image ends.
+
+With ``PACKET_WORDS`` 128 a region holds a single packet, so a lane also
+stalls while that packet waits for the port. With full-scale 16-bit noise,
+both lanes together take 196.6 Msamples/s in RTL simulation on images of
+6,000 samples, and about 202 to 204 Msamples/s on images of 30,000.
 
 ================ =============================================================
 header bits      field
@@ -321,13 +333,13 @@ would reach a memory or a handshake between clock edges:
 Lane count
 ----------
 
-``LANES`` is a parameter of the top: 2 are planned and 3 are allowed. A lane
-alternates between two segments, so there are ``2 x LANES`` segments. The
-first synthesis counts the cells of a lane. A third lane is taken only if a
-lane is under about 9,700 cells, since that is what it takes for three lanes
-and the shared logic to come near 32,000 placed cells. It would also bring
-res2_* ports, eight SRAMs (the buffer becomes two RM_IHPSG13_2P_1024x32) and a
-new floorplan.
+Two lanes are built, ``u_lane0`` behind ``res0_*`` and ``u_lane1`` behind
+``res1_*``, and each alternates between two segments of its own. The
+requirements allow three. Three lanes and the shared logic come near 32,000
+placed cells only with lanes under about 9,700 cells, and a lane synthesizes
+to about 13,150 cells (First placement of the full RTL run record). A third
+lane would also bring res2_* ports, eight SRAMs (the buffer becomes two
+RM_IHPSG13_2P_1024x32) and a new floorplan.
 
 RTL freeze
 ----------
