@@ -103,9 +103,10 @@ measured 0.101% (1.21 mV) the same way.
 Clocks
 ------
 
-``clk`` carries core_clk (8.695 ns in func, 40 ns in shift and capture) and ``reg_clk``
-carries reg_clk (40 ns), asynchronous to it. ``reg_clk`` must stay slower
-than ``clk``, because the register handshake relies on it.
+``clk`` carries core_clk (8.695 ns in func, 40 ns in shift and capture) and
+``reg_clk`` carries reg_clk (40 ns), asynchronous to it. The register
+handshake sets a lower limit on the period of ``reg_clk`` against that of
+``clk`` (Interface, Register port).
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from its clock pins. The chip's tree must therefore take
@@ -497,20 +498,32 @@ Test patterns
 
 ``make atpg`` writes each set's stuck-at patterns to
 ``build/atpg/NAME/patterns.txt`` and the class of every collapsed fault to
-``faults.txt``. Pattern 0 is the chain flush. Every other pattern loads the
-chains, forces the data inputs and measures the outputs, then gives one pulse
-of ``clk`` or of ``reg_clk``, or a pulse of ``rst_n`` or ``reg_rst_n`` with
-both clocks stopped, and unloads. ``scan_in`` is not forced in capture.
-Every SRAM output is taken as unknown, and no pattern reads an SRAM word
-back. The SRAM test pins are tied inside the block, so the arrays and most
-of their address and data logic are not covered by these patterns.
+``faults.txt``. Pattern 0 is the chain flush, fault-simulated through its
+load and unload. A capture pattern loads the chains, forces the data inputs,
+measures the outputs, gives one pulse of ``clk`` or of ``reg_clk`` and
+unloads. A reset pattern pulses ``rst_n`` or ``reg_rst_n`` instead, with
+both clocks stopped. A read-back pattern measures no output and gives four
+pulses of ``clk``: a write of an SRAM word, a write of a second word whose
+address differs in one bit, a read of the first word and the capture of its
+read data. Every SRAM word is unknown at the start of a pattern. The SRAM
+test pins are tied inside the block, so the arrays themselves are not
+tested by these patterns.
 
 The fault list has two stuck-at faults on every cell pin and every port,
 collapsed by equivalence. Fill cells, tie cells, antenna diodes and the SRAM
 insides are left out. Test coverage leaves out the faults proven untestable
-(redundant, tied, or blocked by ``test_mode``) and counts the faults blocked
-by an SRAM against the design. It is 93.58% for both sets, short of the 95%
-target (Stuck-at patterns run record).
+(redundant, tied, or blocked by ``test_mode``) and counts the faults left
+blocked by an SRAM and the aborted faults against the design. Against the
+95% target, the sets have these patterns and coverage (Stuck-at patterns run
+record):
+
+==================== ===== ================= ========= ============= ==============
+set                  flush capture and reset read-back test coverage fault coverage
+==================== ===== ================= ========= ============= ==============
+pinega_hec           1     2,573             1,576     97.36%        93.35%
+pinega_hec_eco       1     2,558             1,579     97.36%        93.34%
+pinega_hec_compact   1     2,653             1,578     97.25%        93.22%
+==================== ===== ================= ========= ============= ==============
 
 Port budgets
 ------------

@@ -49,7 +49,7 @@ DEF is the same file as release 1.0's. The ECO's record is
 
 | target | limit | `pinega_hec`, installed kit | `pinega_hec_eco`, updated kit | `pinega_hec_compact`, updated kit | status |
 |---|---|---|---|---|---|
-| throughput, sustained workload, both lanes | at least 200 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | met |
+| throughput, both lanes, sustained workload (32 bands, PACKET_WORDS 32, one image of 4,096 samples a segment, about 2.4 coded bits a sample, `pkt_ready` high) | at least 200 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | 228.37 Msamples/s | met |
 | one segment alone (review R3) | 57.5 Msamples/s stated | 57.56 Msamples/s | 57.56 Msamples/s | 57.56 Msamples/s | met |
 | latency, acceptance to Golomb codeword in the packer | at most 12 cycles | 8 cycles (RTL) | same RTL | same RTL | met |
 | packet stream against the model, 12 runs | bit for bit, RTL and netlists | 12 of 12 on the RTL, gate simulation passed | gate simulation passed | gate simulation passed | met |
