@@ -247,8 +247,8 @@ image ended. At that moment it copies the configuration registers, resets
 its counter, clears its sixteen prefixes to their roots and sets its packet
 sequence number to 0.
 
-At the sample with the end flag the lane's ready falls. When the pipeline has
-drained, the lane emits the flush word of each of the sixteen prefixes (read
+At the sample with the end flag the lane's ready falls. Right behind the end
+sample, the lane emits the flush word of each of the sixteen prefixes (read
 from the table), each band's accumulator (read from the statistics SRAM) and
 the closing bit, and pads the last word, which ends the segment's last
 packet. Counting the ``clk`` edge that transfers the end sample as edge 0,
