@@ -17,8 +17,9 @@ export RTL_FILES
 export FLOW_DIR := $(FLOW)
 export FLOW_CONFIG
 
-.PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan image compact-checks \
-	layout-image compact-images clock-report signoff test-patterns frozen-def frozen-checks eco-checks clean-flow FORCE
+.PHONY: synth scan floorplan pdn place cts grt route final gds flow ci-flow check-floorplan check-floorplan-settings \
+	image compact-checks layout-image compact-images clock-report signoff test-patterns frozen-def frozen-checks \
+	eco-checks clean-flow FORCE
 
 synth: $(FLOW)/1_synth.v
 scan: $(FLOW)/2_scan.odb
@@ -119,8 +120,14 @@ COMPACT_STAGES := synth scan floorplan pdn place cts grt route final gds
 $(COMPACT_STAGES:%=compact-%): compact-%: kit-update
 	$(MAKE) $* FLOW=$(COMPACT) FLOW_CONFIG=$(COMPACT_CONFIG) STREAM_KIT=$(abspath $(KIT_UPDATE))
 
+# the settings and the layout against scripts/floorplan_targets.toml, or the
+# settings alone
 check-floorplan:
-	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py $(FLOW)/3_floorplan.odb $(FLOW)/5_place.odb
+	FLOW_CONFIG= $(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py pinega_hec \
+		$(FLOW)/3_floorplan.odb $(FLOW)/5_place.odb
+
+check-floorplan-settings:
+	FLOW_CONFIG= $(PYTHON) scripts/check_floorplan.py pinega_hec
 
 image:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
@@ -300,7 +307,7 @@ model-check-test:
 	@grep '^MODEL FAIL' $(CHECKS)/model_fail.log || { echo "MODEL TEST FAIL no verdict on release 1.0's model"; exit 1; }
 	@echo "MODEL TEST PASS release 1.1's model passes and release 1.0's fails"
 
-ci: config-check model-test bench xcheck latency table-reset atpg-selftest model-check-test ci-flow
+ci: config-check check-floorplan-settings check-floorplan-settings-compact model-test bench xcheck latency table-reset atpg-selftest model-check-test ci-flow
 
 include scripts/scan_shift.mk
 include eco/kit.mk

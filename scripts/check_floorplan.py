@@ -4,12 +4,10 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
-import odb
-
-UTILIZATION_TOLERANCE = 1.0
-SUPPLY_LAYER = "TopMetal2"
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TARGETS = os.path.join(REPOSITORY, "scripts", "floorplan_targets.toml")
 
 MACROS = {
     "u_lane0.u_stats.": ("north", "west", "R0"),
@@ -18,6 +16,19 @@ MACROS = {
     "u_lane1.u_stats.": ("south", "west", "MX"),
     "u_lane1.u_walker.": ("south", "centre", "MX"),
     "u_buffer.u_ram_low.": ("south", "east", "MX"),
+}
+
+# the specification's figures, by name and kind
+TARGET_FIGURES = {
+    "utilization_pct": "number",
+    "core_margin_um": "number",
+    "macro_halo_um": "number",
+    "macro_halo_band_um": "number",
+    "macro_gap_west_um": "table",
+    "channel_limit_um": "number",
+    "signal_layers": "words",
+    "supply_pin_layer": "word",
+    "core_chains": "number",
 }
 
 # figures taken from the flow's settings, by kind
@@ -33,6 +44,8 @@ FIGURES = {
     "channel_limit": "number",
     "track_pitch_x": "number",
     "signal_layers": "word",
+    "pin_layer_horizontal": "word",
+    "pin_layer_vertical": "word",
     "core_chains": "number",
 }
 
@@ -43,6 +56,35 @@ def check(condition, message):
     print(("ok    " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
+
+
+def read_targets(design):
+    try:
+        with open(TARGETS, "rb") as stream:
+            table = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"FAIL  cannot read the targets: {error}")
+    if design not in table:
+        sys.exit(f"FAIL  {TARGETS} has no targets for {design}")
+    entries = table[design]
+    kinds = dict(TARGET_FIGURES)
+    outline = [name for name in ("aspect_ratio", "die_um") if name in entries]
+    if len(outline) != 1:
+        sys.exit(f"FAIL  the targets of {design} give {outline or 'none'} of aspect_ratio and die_um")
+    kinds[outline[0]] = "number" if outline[0] == "aspect_ratio" else "numbers"
+    types = {"number": (int, float), "numbers": list, "table": dict, "words": list, "word": str}
+    for name, kind in kinds.items():
+        entry = entries.get(name)
+        if not isinstance(entry, dict) or not entry.get("section") or not isinstance(entry.get("value"), types[kind]):
+            sys.exit(f"FAIL  the targets of {design} lack a {kind} {name} with its section")
+    unknown = sorted(set(entries) - set(kinds))
+    if unknown:
+        sys.exit(f"FAIL  the targets of {design} have unknown figures {unknown}")
+    if "die_um" in entries and len(entries["die_um"]["value"]) != 2:
+        sys.exit(f"FAIL  die_um {entries['die_um']['value']} is not width and height")
+    if "within" not in entries["utilization_pct"]:
+        sys.exit(f"FAIL  the utilization target of {design} has no tolerance")
+    return entries
 
 
 def read_settings(flow_dir):
@@ -94,6 +136,10 @@ def read_settings(flow_dir):
 
 
 def load(path):
+    # odb is imported only with a layout, so that the settings alone can be
+    # checked by plain Python
+    import odb
+
     if not os.path.exists(path):
         sys.exit(f"FAIL  {path} is missing")
     database = odb.dbDatabase.create()
@@ -112,45 +158,104 @@ def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
-def check_outline(block, settings):
+def goal(targets, name):
+    return targets[name]["value"]
+
+
+def section(targets, name):
+    return targets[name]["section"]
+
+
+def tcl_dict(pairs):
+    return "{" + " ".join(f"{key} {figure:g}" for key, figure in pairs.items()) + "}"
+
+
+def check_settings(settings, targets):
+    utilization = targets["utilization_pct"]
+    check(abs(100.0 * settings["target_utilization"] - utilization["value"]) <= utilization["within"],
+          f"setting target_utilization {settings['target_utilization']:g} within {utilization['within']:g} point "
+          f"of {utilization['value']:g}% ({utilization['section']})")
+
+    die_size = settings["die_size"]
+    if "die_um" in targets:
+        width, height = goal(targets, "die_um")
+        check(len(die_size) == 2 and abs(die_size[0] - width) < 0.001 and abs(die_size[1] - height) < 0.001,
+              f"setting die_size {{{' '.join(f'{figure:g}' for figure in die_size)}}} is exactly "
+              f"{width:g} x {height:g} um ({section(targets, 'die_um')})")
+    else:
+        ratio = goal(targets, "aspect_ratio")
+        check(not die_size and abs(settings["aspect_ratio"] - ratio) < 0.001,
+              f"setting aspect_ratio {settings['aspect_ratio']:g} is {ratio:g} with no die_size, "
+              f"long side east-west ({section(targets, 'aspect_ratio')})")
+
+    for name, target in (("core_margin", "core_margin_um"), ("macro_halo", "macro_halo_um"),
+                         ("macro_halo_band", "macro_halo_band_um"), ("channel_limit", "channel_limit_um")):
+        check(abs(settings[name] - goal(targets, target)) < 0.001,
+              f"setting {name} {settings[name]:g} um is {goal(targets, target):g} um ({section(targets, target)})")
+
+    gaps = goal(targets, "macro_gap_west_um")
+    check(settings["macro_gap_west"].keys() == gaps.keys()
+          and all(abs(settings["macro_gap_west"][side] - gaps[side]) < 0.001 for side in gaps),
+          f"setting macro_gap_west {tcl_dict(settings['macro_gap_west'])} is {tcl_dict(gaps)} um "
+          f"({section(targets, 'macro_gap_west_um')})")
+
+    allowed = goal(targets, "signal_layers")
+    span = settings["signal_layers"].split("-")
+    check(len(span) == 2 and all(layer in allowed for layer in span) and allowed.index(span[0]) <= allowed.index(span[1]),
+          f"setting signal_layers {settings['signal_layers']} within {allowed[0]} to {allowed[-1]} "
+          f"({section(targets, 'signal_layers')})")
+    for name in ("pin_layer_horizontal", "pin_layer_vertical"):
+        check(settings[name] in allowed,
+              f"setting {name} {settings[name]} within {allowed[0]} to {allowed[-1]} "
+              f"({section(targets, 'signal_layers')})")
+
+    check(settings["core_chains"] == goal(targets, "core_chains"),
+          f"setting core_chains {settings['core_chains']:g} is {goal(targets, 'core_chains')} "
+          f"({section(targets, 'core_chains')})")
+
+
+def check_outline(block, settings, targets):
     die = box(block, block.getDieArea())
     core = box(block, block.getCoreArea())
     width = die[2] - die[0]
     height = die[3] - die[1]
-    if settings["die_size"]:
-        target_width, target_height = settings["die_size"]
+    if "die_um" in targets:
+        target_width, target_height = goal(targets, "die_um")
         check(abs(width - target_width) < 0.001 and abs(height - target_height) < 0.001 and width > height,
               f"die {width:.2f} x {height:.2f} um is exactly {target_width:.2f} x {target_height:.2f} um, "
-              "long side east-west")
+              f"long side east-west ({section(targets, 'die_um')})")
     else:
-        ratio = settings["aspect_ratio"]
+        ratio = goal(targets, "aspect_ratio")
         check(abs(width / height - ratio) < 0.001 and width > height,
-              f"die {width:.2f} x {height:.2f} um has the aspect ratio {ratio:g}, long side east-west")
-    margin = settings["core_margin"]
+              f"die {width:.2f} x {height:.2f} um has the aspect ratio {ratio:g}, long side east-west "
+              f"({section(targets, 'aspect_ratio')})")
+    margin = goal(targets, "core_margin_um")
     margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
-    check(all(margin - 0.001 <= value < margin + settings["row_height"] for value in margins),
-          "core margins " + ", ".join(f"{value:.2f}" for value in margins) + " um")
+    check(all(margin - 0.001 <= figure < margin + settings["row_height"] for figure in margins),
+          "core margins " + ", ".join(f"{figure:.2f}" for figure in margins) + f" um, at least {margin:g} um "
+          f"and less than a row more ({section(targets, 'core_margin_um')})")
 
 
-def check_utilization(block, settings):
+def check_utilization(block, targets):
     core = box(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
                for inst in block.getInsts())
     utilization = 100.0 * used / core_area
-    target = 100.0 * settings["target_utilization"]
-    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-          f"starting utilization {utilization:.2f}% within {UTILIZATION_TOLERANCE:g} point of {target:g}% "
-          "(cells and macros over the core)")
+    target = targets["utilization_pct"]
+    check(abs(utilization - target["value"]) <= target["within"],
+          f"starting utilization {utilization:.2f}% within {target['within']:g} point of {target['value']:g}% "
+          f"(cells and macros over the core, {target['section']})")
 
 
-def check_macros(block, settings):
+def check_macros(block, targets):
     core = box(block, block.getCoreArea())
     found = macros(block)
     check(len(found) == len(MACROS), f"{len(found)} macros")
     centre_x = (core[0] + core[2]) / 2.0
-    halo = settings["macro_halo"]
-    halo_band = settings["macro_halo_band"]
+    halo = goal(targets, "macro_halo_um")
+    halo_band = goal(targets, "macro_halo_band_um")
+    gaps = goal(targets, "macro_gap_west_um")
     west_edges = {}
     for prefix, (side, column, orientation) in MACROS.items():
         matches = [inst for inst in found if inst.getName().startswith(prefix)]
@@ -167,8 +272,8 @@ def check_macros(block, settings):
         elif column == "east":
             in_column = core[2] - x1 < 1.0
             place = column
-        elif side in settings["macro_gap_west"]:
-            gap = settings["macro_gap_west"][side]
+        elif side in gaps:
+            gap = gaps[side]
             in_column = side in west_edges and abs(x0 - west_edges[side] - gap) < 1.0
             place = f"centre, {gap:g} um east of the west macro"
         else:
@@ -196,7 +301,7 @@ def check_macros(block, settings):
                   f"{first.getName()} clear of {second.getName()}")
 
 
-def check_channels(block, settings):
+def check_channels(block, targets):
     soft = [box(block, blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
     found = macros(block)
     for first in found:
@@ -205,7 +310,7 @@ def check_channels(block, settings):
             b = box(block, second.getBBox())
             if a[2] > b[0] or min(a[3], b[3]) <= max(a[1], b[1]):
                 continue
-            if b[0] - a[2] - 2.0 * settings["macro_halo"] >= settings["channel_limit"]:
+            if b[0] - a[2] - 2.0 * goal(targets, "macro_halo_um") >= goal(targets, "channel_limit_um"):
                 continue
             covered = any(s[0] <= a[2] + 0.01 and s[2] >= b[0] - 0.01 for s in soft)
             check(covered, f"soft blockage between {first.getName()} and {second.getName()}")
@@ -263,22 +368,28 @@ def check_pins(block, settings):
         check(names and not wrong, f"{label}: {len(names)} pins" + (f", misplaced {wrong[:4]}" if wrong else ""))
 
 
-def check_layers(block, settings):
+def check_layers(block, targets):
     tech = block.getTech()
-    top_layer = settings["signal_layers"].split("-")[-1]
-    top = tech.findLayer(top_layer).getRoutingLevel() if tech.findLayer(top_layer) else 0
-    check(0 < block.getMaxRoutingLayer() <= top,
-          f"signal routing up to level {block.getMaxRoutingLayer()} ({top_layer} is {top})")
-    high = []
+    allowed = goal(targets, "signal_layers")
+    levels = [tech.findLayer(layer).getRoutingLevel() if tech.findLayer(layer) else 0 for layer in allowed]
+    lowest = block.getMinRoutingLayer()
+    highest = block.getMaxRoutingLayer()
+    check(0 < min(levels) <= lowest <= highest <= max(levels),
+          f"signal routing on levels {lowest} to {highest}, within {allowed[0]} to {allowed[-1]} "
+          f"(levels {min(levels)} to {max(levels)}, {section(targets, 'signal_layers')})")
+    outside = []
     supply = []
+    supply_layer = goal(targets, "supply_pin_layer")
     for bterm in block.getBTerms():
         layers = {shape.getTechLayer().getName() for pin in bterm.getBPins() for shape in pin.getBoxes()}
         if bterm.getSigType() in ("POWER", "GROUND"):
-            supply.append(layers == {SUPPLY_LAYER})
-        elif any(tech.findLayer(layer).getRoutingLevel() > top for layer in layers):
-            high.append(bterm.getName())
-    check(not high, f"signal pins up to {top_layer}" + (f", not {high[:4]}" if high else ""))
-    check(supply and all(supply), f"{len(supply)} supply pins on {SUPPLY_LAYER}")
+            supply.append(layers == {supply_layer})
+        elif not layers <= set(allowed):
+            outside.append(bterm.getName())
+    check(not outside, f"signal pins within {allowed[0]} to {allowed[-1]} ({section(targets, 'signal_layers')})"
+          + (f", not {outside[:4]}" if outside else ""))
+    check(supply and all(supply),
+          f"{len(supply)} supply pins on {supply_layer} ({section(targets, 'supply_pin_layer')})")
 
 
 def successors(net):
@@ -315,8 +426,8 @@ def clock_port(inst):
     return None
 
 
-def check_chains(block, settings):
-    core_chains = int(settings["core_chains"])
+def check_chains(block, targets):
+    core_chains = int(goal(targets, "core_chains"))
     flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None]
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getName().startswith("sg13g2_df")]
@@ -354,21 +465,30 @@ def check_chains(block, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py FLOORPLAN_ODB PLACED_ODB")
-    settings = read_settings(os.path.dirname(os.path.abspath(sys.argv[1])))
+    if len(sys.argv) not in (2, 4):
+        sys.exit("usage: check_floorplan.py DESIGN [FLOORPLAN_ODB PLACED_ODB]")
+    design = sys.argv[1]
+    targets = read_targets(design)
+    flow_dir = os.path.dirname(os.path.abspath(sys.argv[2])) if len(sys.argv) == 4 else \
+        os.environ.get("FLOW_DIR", "build/flow")
+    settings = read_settings(flow_dir)
     configuration = os.environ.get("FLOW_CONFIG") or "none"
-    print(f"targets from flow/settings.tcl, configuration {configuration}: {json.dumps(settings)}")
-    floorplan = load(sys.argv[1])
-    placed = load(sys.argv[2])
-    check_outline(floorplan, settings)
-    check_utilization(floorplan, settings)
-    check_macros(placed, settings)
-    check_channels(placed, settings)
-    check_pins(placed, settings)
-    check_layers(placed, settings)
-    check_chains(placed, settings)
-    print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
+    print(f"targets of {design} from {os.path.relpath(TARGETS, REPOSITORY)}")
+    print(f"settings from flow/settings.tcl, configuration {configuration}: {json.dumps(settings)}")
+    check_settings(settings, targets)
+
+    if len(sys.argv) == 4:
+        floorplan = load(sys.argv[2])
+        placed = load(sys.argv[3])
+        check_outline(floorplan, settings, targets)
+        check_utilization(floorplan, targets)
+        check_macros(placed, targets)
+        check_channels(placed, targets)
+        check_pins(placed, settings)
+        check_layers(placed, targets)
+        check_chains(placed, targets)
+    passed = "floorplan and scan targets met" if len(sys.argv) == 4 else "settings meet the floorplan and scan targets"
+    print(f"{len(failures)} failed" if failures else passed)
     sys.exit(1 if failures else 0)
 
 

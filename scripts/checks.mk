@@ -1,9 +1,12 @@
 # floorplan and kit checks of the compact derivative
-.PHONY: check-floorplan-compact kit-check kit-check-compact kit-layout-compact
+.PHONY: check-floorplan-compact check-floorplan-settings-compact kit-check kit-check-compact kit-layout-compact
 
 check-floorplan-compact:
 	FLOW_CONFIG=$(COMPACT_CONFIG) $(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py \
-		$(COMPACT)/3_floorplan.odb $(COMPACT)/5_place.odb
+		pinega_hec_compact $(COMPACT)/3_floorplan.odb $(COMPACT)/5_place.odb
+
+check-floorplan-settings-compact:
+	FLOW_DIR=$(COMPACT) FLOW_CONFIG=$(COMPACT_CONFIG) $(PYTHON) scripts/check_floorplan.py pinega_hec_compact
 
 # the kit folder that every stage log of FLOW must name, and the last stage
 # that must have run
