@@ -107,6 +107,11 @@ command = "make table-reset"
 says = "TABLES FAIL"
 
 [[fault]]
+patch = "tests/faults/floorplan_utilization.patch"
+command = "make check-floorplan-settings"
+says = "FAIL  setting target_utilization 0.6 within 1 point of 52% (Floorplan, Outline)"
+
+[[fault]]
 name = "frozen_def_changed"
 build = "sed -i '$ a # one line more' build/flow/9_final.def"
 command = "make frozen-def"

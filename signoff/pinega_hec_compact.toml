@@ -127,3 +127,8 @@ patch = "tests/faults/compact_die_height.patch"
 command = "make check-floorplan-compact"
 says = "FAIL"
 needs = ["build/compact/3_floorplan.odb", "build/compact/5_place.odb"]
+
+[[fault]]
+patch = "tests/faults/compact_utilization.patch"
+command = "make check-floorplan-settings-compact"
+says = "FAIL  setting target_utilization 0.72 within 1 point of 69% (Floorplan, The compact derivative, Outline)"
