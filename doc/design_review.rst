@@ -320,10 +320,11 @@ compact derivative's plan of release 1.3.
        moves the lane 1 code table off centre, so the derivative would fail
        it by construction.
      - major
-     - The floorplan check reads its targets from each design's settings,
-       with the derivative's configuration applied: a given die exactly, the
-       stated starting utilization within one point, the macro places with
-       the south row's gap, the halos and the pin windows.
+     - The floorplan check holds each design, and the flow's settings with
+       the derivative's configuration applied, to that design's own targets:
+       a given die exactly, the starting utilization within one point of
+       69%, the macro places with the south row's gap, the halos and the pin
+       windows.
      - ``make check-floorplan`` and ``make check-floorplan-compact`` in CI;
        seen failing on the derivative with a die 10 um taller than its
        configuration states, and as a sign-off fault of its configuration.

@@ -228,16 +228,24 @@ clean build, runs the floorplan check and the early sign-off run. The flow
 itself stops on a constraint that names nothing, on a macro off the grid,
 outside the core or overlapping another, on a supply pin left off the grid,
 and on any endpoint that ``check_setup`` finds unconstrained. The floorplan
-check reads its targets from the flow's settings, with a derivative's
-configuration applied, and holds the floorplan and placed databases to them.
-For this design they are:
+check takes its targets from ``scripts/floorplan_targets.toml``, which gives
+the figures of this page and of the Integration page for each design, with
+their sections, and which the flow never reads. It holds the flow's settings,
+with a derivative's configuration applied, to those targets, and then the
+floorplan and placed databases. ``make check-floorplan-settings`` and
+``make check-floorplan-settings-compact`` check the settings alone, without a
+layout, and ``make ci`` runs both.
+For this design the targets are:
 
-* starting utilization within one point of 52%
-* a 3:2 die and the core margins above
+* starting utilization within one point of 52%, in the settings and at the
+  floorplan
+* a die of 3:2 with the long side east-west, derived from the utilization,
+  and the core margins above
 * the macro places and orientations above, on the manufacturing grid, with
-  40 um halos and soft blockages over the channels
+  40 um halos and soft blockages over the channels under 60 um
 * the pin windows above
-* signal routing and signal pins up to Metal5, and supply pins on TopMetal2
+* signal routing, the pin layers and the signal pins within Metal1 to
+  Metal5, and supply pins on TopMetal2
 * eight chains from ``scan_in[n]`` to ``scan_out[n]``, seven on ``clk``
   within one flop of each other and chain 7 on ``reg_clk``, none ending on a
   synchronizer's first stage, and every scan flop on a chain
@@ -312,8 +320,8 @@ margins are then 17.76 and 18.54 um, which still hold the 16.5 um of the
 power ring. The scan-inserted netlist on the updated kit has 509,284 um2 of
 standard cells, 1% more than on the installed kit because the withdrawn
 drive-1 cells give way to larger ones, and with the 762,040 um2 of macros it
-fills 68.6% of the core. The configuration states 69%, and the floorplan
-check holds the start within one point of it.
+fills 68.6% of the core. The floorplan check holds the configuration's
+figure and the start within one point of 69%.
 
 ============================== ==================== ====================
 figure                         ``pinega_hec``       ``pinega_hec_compact``

@@ -70,7 +70,7 @@ DEF is the same file as release 1.0's. The ECO's record is
 | port skew against the mean arrival | 300 ps | 162 ps | 156 ps | 186 ps | met |
 | core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.947 / 1.235 / 0.834 ns | 2.012 / 1.273 / 0.857 ns | recorded |
 | reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.549 / 0.345 / 0.228 ns | 0.589 / 0.370 / 0.242 ns | recorded |
-| starting utilization | 52%, within 1 point (`make check-floorplan`); derivative 69%, within 1 point | 51.9% at the floorplan, 54.2% routed | floorplan kept | 68.6% at the floorplan, 71.8% routed | met |
+| starting utilization | 52%, within 1 point, in the flow's settings and at the floorplan (`make check-floorplan-settings`, `make check-floorplan`); derivative 69%, within 1 point (`make check-floorplan-settings-compact`, `make check-floorplan-compact`) | 51.9% at the floorplan, 54.2% routed | floorplan kept | 68.6% at the floorplan, 71.8% routed | met |
 | die area, 3:2 | `die_area_um2` at most 2,600,000 | 2,560,335 um2 (1,959.72 x 1,306.48 um) | unchanged | | met |
 | derivative die, width, height and area (R27) | at most 1,980 um, 990 um and 1,960,200 um2 | | | 1,980.00 x 990.00 um, 1,960,200 um2 | met |
 | placed cells | about 32,000 | 32,378 | 32,390 | 31,820 | met |
