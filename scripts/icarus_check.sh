@@ -2,7 +2,7 @@
 # usage: scripts/icarus_check.sh TOP BENCH.sv OUTDIR [plusargs...]
 # four-state Icarus run of a check bench on the RTL, or on the netlist that
 # CHECK_NETLIST names, with the kit's SRAM and cell models;
-# passes only when the bench prints "<WORD> PASS"
+# passes only when the bench prints "<WORDS> PASS"
 set -euo pipefail
 top=$1
 bench=$2
@@ -31,4 +31,4 @@ iverilog -g2012 -o "$out/$top.vvp" -s "$top" $design "$bench" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" > "$out/$top.compile.log" 2>&1 \
     || { grep -v "warning\|sorry" "$out/$top.compile.log" | head -20; echo "$top: compile failed"; exit 1; }
 vvp -n "$out/$top.vvp" "$@" | tee "$out/$top.log"
-tail -n 3 "$out/$top.log" | grep -Eq '^[A-Z]+ PASS' || { echo "$top: no PASS line"; exit 1; }
+tail -n 3 "$out/$top.log" | grep -Eq '^[A-Z]+( [A-Z]+)* PASS' || { echo "$top: no PASS line"; exit 1; }
