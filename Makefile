@@ -203,7 +203,7 @@ frozen-def:
 frozen-checks:
 	status=0; \
 	$(MAKE) frozen-def || status=1; \
-	$(MAKE) -k check-floorplan latency table-reset xcheck || status=1; \
+	$(MAKE) -k check-floorplan latency table-reset core-reset xcheck || status=1; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW)/9_final.v || status=1; \
 	$(MAKE) table-drivers NETLIST=$(FLOW)/9_final.v || status=1; \
 	$(MAKE) scan-shift SCAN_DB=$(FLOW)/9_final.odb || status=1; \
@@ -249,7 +249,7 @@ FORCE:
 # function checks of the project's own
 CHECKS := build/checks
 
-.PHONY: ci config-check model-test model-check-test bench cases xcheck latency table-reset table-drivers
+.PHONY: ci config-check model-test model-check-test bench cases xcheck latency table-reset core-reset table-drivers
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -273,6 +273,10 @@ latency:
 
 table-reset:
 	scripts/icarus_check.sh table_reset_tb tests/table_reset_tb.sv $(CHECKS)
+
+core-reset:
+	$(PYTHON) tests/core_reset_images.py $(CHECKS)/core_reset
+	scripts/icarus_check.sh core_reset_tb tests/core_reset_tb.sv $(CHECKS) +data=$(CHECKS)/core_reset
 
 NETLIST ?= $(FLOW)/1_synth.v
 
@@ -300,7 +304,7 @@ model-check-test:
 	@grep '^MODEL FAIL' $(CHECKS)/model_fail.log || { echo "MODEL TEST FAIL no verdict on release 1.0's model"; exit 1; }
 	@echo "MODEL TEST PASS release 1.1's model passes and release 1.0's fails"
 
-ci: config-check model-test bench xcheck latency table-reset atpg-selftest model-check-test ci-flow
+ci: config-check model-test bench xcheck latency table-reset core-reset atpg-selftest model-check-test ci-flow
 
 include scripts/scan_shift.mk
 include eco/kit.mk

@@ -175,6 +175,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 | `make frozen-checks`, `make eco-checks`, `make compact-checks` | the own checks of each design: the frozen DEF against release 1.0's, floorplan target, latency, table reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`); for the derivative its floorplan targets and the kit check (`make check-floorplan-compact`, `make kit-check-compact`) |
 | `make compact-images` | the derivative's layout picture and the congestion map of its trial global route, for doc/floorplan.rst |
 | `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
+| `make core-reset` | core resets of 0.3 ns to three clk cycles, at 29 phases of the clk period, while both lanes code, each followed by an image on every segment that must match the model bit for bit; run by `make ci` and `make frozen-checks` |
 | `make views` | GDS, LEF, a Liberty model for each mode and corner, SPEF, netlists, the SDC of each mode and the chain description of each design under `build/views` |
 | `make views-check` | for each design: SPEF against the sign-off extraction, the abstract against the routed database, each mode's and corner's model against flat timing (one-sided), each mode's SDC against the sign-off run; tables in `build/views/NAME/check/summary.txt` |
 | `make atpg`, `make atpg-selftest` | stuck-at patterns and fault classes of each design under `build/atpg`; the generator on small netlists with known answers |
