@@ -447,8 +447,10 @@ module core_reset_tb;
                         where = $sformatf("segment %0d word %0d is %016h, model %016h", first, index,
                                           differ_word[first], expected[first * WORDS + index]);
                     end
-                    where = $sformatf("%s; %0d of 4 segments differ%s", where, differ, fault == "" ? "" : "; ");
-                    where = {where, fault};
+                    where = $sformatf("%s; %0d of 4 segments differ", where, differ);
+                    if (fault != "") begin
+                        where = {where, "; ", fault};
+                    end
                 end
                 $display("trial %0d: phase %0.2f ns width %0.1f ns (%0.2f cycles, %0d edges low), %s, set %0d: %s",
                          trial, trial_phase[trial], trial_width[trial], trial_width[trial] * 1000.0 / PERIOD_PS,
