@@ -107,6 +107,11 @@ command = "make table-reset"
 says = "TABLES FAIL"
 
 [[fault]]
+patch = "tests/faults/packer_valid_by_length.patch"
+command = "make core-reset"
+says = "CORE RESET FAIL"
+
+[[fault]]
 patch = "tests/faults/floorplan_utilization.patch"
 command = "make check-floorplan-settings"
 says = "FAIL  setting target_utilization 0.6 within 1 point of 52% (Floorplan, Outline)"
