@@ -192,18 +192,18 @@ test-patterns:
 	$(MAKE) -j 3 -k $(PATTERN_DESIGNS:%=planted-%) || status=1; \
 	exit $$status
 
-# The routed DEF of release 1.0, built from commit 7d2aee0. The flow's
+# The routed DEF of release 1.4, built from commit a6512e0. The flow's
 # scripts and the RTL are unchanged since, so the rebuilt frozen design must
 # be the same file.
-RELEASE_1_0_DEF_SHA256 := 609f889e94e92e3e3396668611a0a236f50aebf58929ff9468e49f61c32ea66e
+RELEASE_DEF_SHA256 := bbdea4a0c107bc78f67370c24b030297e1d4a1b272cf8d7224f0980cccb4ca34
 
 frozen-def:
 	@test -f $(FLOW)/9_final.def || { echo "DEF FAIL $(FLOW)/9_final.def is missing"; exit 1; }
 	@sum=$$(sha256sum $(FLOW)/9_final.def | cut -d' ' -f1); \
-	if [ "$$sum" = "$(RELEASE_1_0_DEF_SHA256)" ]; then \
-		echo "DEF PASS $(FLOW)/9_final.def equals release 1.0's routed DEF"; \
+	if [ "$$sum" = "$(RELEASE_DEF_SHA256)" ]; then \
+		echo "DEF PASS $(FLOW)/9_final.def equals release 1.4's routed DEF"; \
 	else \
-		echo "DEF FAIL $(FLOW)/9_final.def differs from release 1.0's routed DEF (sha256 $$sum)"; exit 1; \
+		echo "DEF FAIL $(FLOW)/9_final.def differs from release 1.4's routed DEF (sha256 $$sum)"; exit 1; \
 	fi
 
 # own checks of each design; every one runs

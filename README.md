@@ -172,7 +172,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 | `make eco` | the ECO on the frozen routed database into `build/eco`, one saved database for each stage |
 | `make compact-STAGE`, `make compact-eco` | the derivative's flow into `build/compact` through a stage (`synth` to `gds`), and its closure ECO into `build/compact/eco` |
 | `make signoff` | a clean build of all three designs to GDS, the three sign-off runs, the project's own checks on each, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults; 248 minutes for release 1.3 on 15 cores, with the three release runs beside it |
-| `make frozen-checks`, `make eco-checks`, `make compact-checks` | the own checks of each design: the frozen DEF against release 1.0's, floorplan target, latency, table reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`); for the derivative its floorplan targets and the kit check (`make check-floorplan-compact`, `make kit-check-compact`) |
+| `make frozen-checks`, `make eco-checks`, `make compact-checks` | the own checks of each design: the frozen DEF against release 1.4's, floorplan targets, latency, table reset, core reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`); for the derivative its floorplan targets and the kit check (`make check-floorplan-compact`, `make kit-check-compact`) |
 | `make compact-images` | the derivative's layout picture and the congestion map of its trial global route, for doc/floorplan.rst |
 | `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
 | `make core-reset` | core resets of 0.3 ns to three clk cycles, at 29 phases of the clk period, while both lanes code, each followed by an image on every segment that must match the model bit for bit; run by `make ci` and `make frozen-checks` |
