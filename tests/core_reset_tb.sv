@@ -69,6 +69,7 @@ module core_reset_tb;
     logic [63:0] differ_word [4];
     string       fault = "";
     int          low_edges = 0;
+    realtime     reset_fall = 0.0;
     int          reg_edges = 0;
 
     initial begin
@@ -131,10 +132,12 @@ module core_reset_tb;
     end
 
     // no port takes a transfer while the core is in reset
+    // A netlist's ready and valid fall a few cell delays after rst_n, so an
+    // edge within 1 ns of the fall is not judged.
     always @(posedge clk) begin
         if (!rst_n) begin
             low_edges++;
-            if (ready !== 2'b00 || pkt_valid !== 1'b0) begin
+            if ($realtime - reset_fall >= 1.0 && (ready !== 2'b00 || pkt_valid !== 1'b0)) begin
                 if (fault == "") begin
                     fault = $sformatf("res0_ready %b res1_ready %b pkt_valid %b while rst_n is low", ready[0],
                                       ready[1], pkt_valid);
@@ -372,6 +375,7 @@ module core_reset_tb;
             @(posedge clk);
             #(trial_phase[trial]);
             rst_n = 1'b0;
+            reset_fall = $realtime;
             mode = '{IDLE, IDLE};
             offer_valid = '0;
             collecting = 1'b0;
