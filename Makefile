@@ -162,7 +162,7 @@ signoff:
 	status=0; \
 	{ $(MAKE) compact-gds compact-eco && $(SIGNOFF) run signoff/pinega_hec_compact.toml -D compact=$(COMPACT) \
 		-D kit=$(KIT_UPDATE) -j $(SIGNOFF_THREADS); } > build/signoff_pinega_hec_compact.log 2>&1 & compact=$$!; \
-	if $(MAKE) gds; then \
+	if $(MAKE) gds frozen-closure; then \
 		$(SIGNOFF) run signoff/pinega_hec.toml -D flow=$(FLOW) -j $(SIGNOFF_THREADS) \
 			> build/signoff_pinega_hec.log 2>&1 & frozen=$$!; \
 		{ $(MAKE) eco && $(SIGNOFF) run signoff/pinega_hec_eco.toml -D flow=$(FLOW) -D eco=$(ECO) \
@@ -211,9 +211,9 @@ frozen-checks:
 	status=0; \
 	$(MAKE) frozen-def || status=1; \
 	$(MAKE) -k check-floorplan latency table-reset core-reset xcheck || status=1; \
-	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW)/9_final.v || status=1; \
-	$(MAKE) table-drivers NETLIST=$(FLOW)/9_final.v || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FLOW)/9_final.odb || status=1; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(FROZEN_CLOSURE)/4_final.v CHECKS=$(CHECKS)/frozen || status=1; \
+	$(MAKE) table-drivers NETLIST=$(FROZEN_CLOSURE)/4_final.v || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FROZEN_CLOSURE)/4_final.odb SCAN_OUT=build/scan_shift/frozen_4_final || status=1; \
 	exit $$status
 
 eco-checks:

@@ -351,8 +351,25 @@ report, a review finding or a failing test, and is recorded with it.
 
 Review findings R13 and R15 changed the RTL after the freeze, at commit
 66049c0: the synchronous reset of the table drivers and the register port's
-own view of the core reset, with the output ``reg_error``. The layout was
-rebuilt from that commit.
+own view of the core reset, with the output ``reg_error``. A core reset
+shorter than about two and a half ``clk`` cycles changed the bit packer at
+commit a6512e0, which takes a P1 item as valid only by its kind (Core reset
+run record). All three designs were rebuilt from that commit.
+
+Closure ECO
+-----------
+
+The flow's repairs time two corners on the extraction as it is, while
+sign-off scales the capacitance by 1.12 at the slow corner and times three
+corners in three modes. A closure ECO (``eco/closure.mk``) therefore follows
+the flow on the routed database of the frozen design and of the derivative.
+It runs the kit update's repair, route and finishing scripts, timed as
+sign-off times it, with electrical repair aimed 30% below each slew limit,
+because a net that the repair splits is only estimated until it is routed.
+The frozen design is closed on the installed kit into
+``build/flow/closure``, and its flow's routed DEF stays the file that ``make
+frozen-def`` holds. The kit update's ECO starts from that routed database,
+as the flow left it.
 
 Kit update
 ----------
@@ -430,11 +447,6 @@ are never used, and every layer RC and extraction is the updated kit's.
 files that each stage names, and the netlists and databases to the withdrawn
 cells.
 
-The flow's repairs time two corners on the extraction as it is, while sign-off
-scales the capacitance by 1.12 at the slow corner and times three corners in
-three modes. A closure ECO therefore follows the flow on its routed database
-(``eco/closure.mk``). It runs the kit update's repair, route and finishing
-scripts on the derivative's final database, timed as sign-off times it, and
-aims 30% below each slew limit, because a net that the repair splits is only
-estimated until it is routed. Its finished layout under ``build/compact/eco``
-is the derivative's sign-off layout and the source of its views.
+The derivative's closure ECO (Closure ECO, above) runs on the updated kit
+copy. Its finished layout under ``build/compact/eco`` is the derivative's
+sign-off layout and the source of its views.

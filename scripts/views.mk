@@ -17,7 +17,7 @@ VIEW_JOBS ?= 6
 VIEW_THREADS ?= 2
 
 # each design's routed database, netlist, GDS and kit
-pinega_hec_SOURCE ?= build/flow/9_final
+pinega_hec_SOURCE ?= build/flow/closure/4_final
 pinega_hec_KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 pinega_hec_SIGNOFF_RUN ?= build/signoff/pinega_hec
 

@@ -7,8 +7,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/9_final.odb"
-gds = "$flow/9_final.gds"
+odb = "$flow/closure/4_final.odb"
+gds = "$flow/closure/4_final.gds"
 
 [[mode]]
 name = "func"
@@ -131,7 +131,7 @@ needs = ["build/flow/9_final.def"]
 patch = "tests/faults/views_release10_model.patch"
 command = "make views-model-pinega_hec-func-slow_1p08V_125C views-compare-pinega_hec-func-slow_1p08V_125C"
 says = "MODEL FAIL func slow_1p08V_125C"
-needs = ["build/flow/9_final.odb", "build/views/pinega_hec/pinega_hec.v", "build/views/pinega_hec/pinega_hec_slow_1p08V_125C.spef"]
+needs = ["build/flow/closure/4_final.odb", "build/views/pinega_hec/pinega_hec.v", "build/views/pinega_hec/pinega_hec_slow_1p08V_125C.spef"]
 release = true
 
 [[fault]]
