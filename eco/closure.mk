@@ -34,10 +34,10 @@ closure_repair = env ECO_REPAIR_MODE=$(1) ECO_START=1_start ECO_START_SPEF=0_sta
 	$(OPENROAD) -no_init -exit eco/repair.tcl
 
 # name, flow folder, closure folder, kit folder, flow configuration, stream
-# LEFs, stream GDS, kit manifest
+# LEFs, stream GDS, kit manifest, more of the environment
 define closure_rules
 $(1)_environment := ECO_DIR=$(3) FROZEN_DIR=$(2) KIT_DIR=$(4) FLOW_DIR=$(2) FLOW_CONFIG=$(5) \
-	ECO_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN)
+	ECO_SLEW_MARGIN=$(CLOSURE_SLEW_MARGIN) $(9)
 $(1)_common := $(ECO_COMMON) $(5) $(8) eco/closure.mk
 
 $(3)/stamps/start.sum: eco/measure.tcl $$($(1)_common) $(2)/9_final.odb FORCE
@@ -88,7 +88,7 @@ FROZEN_STREAM_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $
 FROZEN_STREAM_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM_VIEWS)/gds/%.gds)
 
 $(eval $(call closure_rules,frozen-closure,$(FLOW),$(FROZEN_CLOSURE),$(KIT),,$(FROZEN_STREAM_LEFS),\
-	$(FROZEN_STREAM_GDS),))
+	$(FROZEN_STREAM_GDS),,ECO_KEEP_PORT_NETS=1))
 $(eval $(call closure_rules,compact-eco,$(COMPACT),$(COMPACT_ECO),$(KIT_UPDATE),$(COMPACT_CONFIG),\
 	$(ECO_STREAM_LEFS),$(ECO_STREAM_GDS),$(KIT_UPDATE)/MANIFEST))
 

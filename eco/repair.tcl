@@ -60,7 +60,25 @@ if {$mode eq "func"} {
     }
     repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_max_buffer_percent
 }
+
+# The frozen design's port buffers stand up to 680 um inside the core. A hold
+# buffer on an input port's net, legalized near the port, left a long wire on
+# the port buffer's gate that no diode round mended, so its closure keeps
+# those nets as the flow routed them.
+set kept_nets {}
+if {[info exists ::env(ECO_KEEP_PORT_NETS)]} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_max_buffer_percent
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
 
 # A hold buffer on an input port's net goes to the port. Placed at its load,
 # it left the port's long wire on its own gate, and that net broke the
