@@ -237,13 +237,14 @@ compact derivative's plan of release 1.3.
        longer be the one that release 1.0 signed off, and the kit update's
        moved-cell count would be measured against a new layout.
      - major
-     - The flow's scripts stay as they are, and capture is timed on the
-       frozen database as built, where it meets setup and hold at every
-       corner. The kit-update ECO repairs hold in all three modes in its own
-       repair stage, with withdrawn cells kept out and kept cells locked.
-     - ``make frozen-def``: the rebuilt routed DEF equals release 1.0's
-       (SHA-256); ``make eco-check``: no withdrawn cell, macros, pins and
-       outline unchanged, no kept standard cell moved.
+     - The flow's scripts stay as they are. A miss at sign-off's corners and
+       modes is closed by the closure ECO, a separate stage on the routed
+       database that leaves the flow's DEF as it is. The kit-update ECO
+       repairs hold in all three modes in its own repair stage, with
+       withdrawn cells kept out and kept cells locked.
+     - ``make frozen-def``: the rebuilt routed DEF equals the recorded one of
+       the release (SHA-256); ``make eco-check``: no withdrawn cell, macros,
+       pins and outline unchanged, no kept standard cell moved.
    * - R21
      - With one write and one read, a write address bit stuck on lane 0's
        statistics macro writes 0x104 for 0x105, and the read of 0x105 returns

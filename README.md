@@ -166,11 +166,12 @@ IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: every sign-off configuration read, model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, the pattern generator's self-test, the one-sided model check on recorded reports (release 1.0's model must fail), flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off; the derivative through placement with its floorplan check and kit check |
+| `make ci` | the test command: every sign-off configuration read, the flow's settings against the floorplan targets of both designs, model self-test, bench, coverage and mutants, four-state reset check, latency, table reset simulation, core reset bench, the pattern generator's self-test, the one-sided model check on recorded reports (release 1.0's model must fail), flow through global placement, table-driver check on the synthesized netlist, floorplan check, scan shift and early sign-off; the derivative through placement with its floorplan check and kit check |
 | `make place`, `make gds` | the flow into `build/flow`, through placement or to GDS |
 | `make kit-update` | the late kit release, applied to a copy of the kit under `build/kit_update` |
 | `make eco` | the ECO on the frozen routed database into `build/eco`, one saved database for each stage |
 | `make compact-STAGE`, `make compact-eco` | the derivative's flow into `build/compact` through a stage (`synth` to `gds`), and its closure ECO into `build/compact/eco` |
+| `make frozen-closure` | the frozen design's closure ECO on its routed database, on the installed kit, into `build/flow/closure` |
 | `make signoff` | a clean build of all three designs to GDS, the three sign-off runs, the project's own checks on each, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults; 248 minutes for release 1.3 on 15 cores, with the three release runs beside it |
 | `make frozen-checks`, `make eco-checks`, `make compact-checks` | the own checks of each design: the frozen DEF against release 1.4's, floorplan targets, latency, table reset, core reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`); for the derivative its floorplan targets and the kit check (`make check-floorplan-compact`, `make kit-check-compact`) |
 | `make compact-images` | the derivative's layout picture and the congestion map of its trial global route, for doc/floorplan.rst |
