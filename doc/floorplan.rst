@@ -31,7 +31,7 @@ then rounded up to whole rows.
 ============================== ==================
 figure                         value
 ============================== ==================
-standard cells ``C``           505,664 um2
+standard cells ``C``           506,083 um2
 macros ``M``                   762,040 um2
 core                           1924.32 x 1270.08 um
 die                            1959.72 x 1306.48 um
@@ -306,7 +306,8 @@ The compact derivative
 slot is 1,980 x 990 um. It is built by the same scripts with the settings of
 ``flow/pinega_hec_compact.tcl``, which ``make compact-STAGE`` applies, on the
 updated kit copy from synthesis on. Its figures below come from the flow run
-of the release (runs/compact.rst).
+of release 1.3 (runs/compact.rst). The rebuild from the RTL of release 1.4
+moved the start by 0.01 point and the routed cell area by 0.3%.
 
 .. image:: images/compact_layout.png
 

@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends a core reset shorter than about two and a half ``clk``
+cycles, which could leave a cut image's bits at the front of a segment's
+next image (Core reset run record). All three designs are rebuilt from the
+mended RTL and signed off again. The release is the commit that adds this
+section. Its ``make signoff`` run was made on a clean checkout of commit
+@RUNCOMMIT@, the last commit that changes a file that the build reads.
+
+What changed
+~~~~~~~~~~~~
+
+* The bit packer takes a P1 item as valid only by its kind (commit
+  a6512e0). ``make core-reset`` sweeps core resets from 0.3 ns to three
+  ``clk`` cycles over the ``clk`` period while both lanes code, and compares
+  the next image of every segment with the model. It runs in ``make ci``
+  and ``make frozen-checks``, and a fault with the old condition must fail
+  it.
+* The frozen design is rebuilt from that RTL, so its routed DEF is a new
+  file, which ``make frozen-def`` holds. A closure ECO on its routed
+  database (``make frozen-closure``) repairs slew and hold as sign-off times
+  them, on the installed kit, and leaves input port nets to the flow's port
+  buffers. Its layout under ``build/flow/closure`` is the frozen design's
+  sign-off layout and the source of its views and patterns. The kit
+  update's ECO starts from the flow's routed database, as before.
+* The floorplan check takes its targets from a table of the specification's
+  figures (``scripts/floorplan_targets.toml``), which the flow does not read,
+  and holds the flow's settings and the placed design to them. ``make
+  check-floorplan-settings`` and its derivative's twin run in ``make ci``,
+  and a wrong utilization in either design's settings must fail them.
+* The interface, specification and integration pages state the register
+  clock's lower limit on its period (more than three ``clk`` periods), the
+  write status, unused register bits, what clears STATUS[16], when a segment
+  is open, the sample intake of one segment alone, the edge at which ready
+  rises after a flush, the throughput of two busy lanes, spare bits of table
+  words, undefined streams, that ``rst_n`` acts at any low time, and the
+  register port's rules for a request at a register reset. The test pattern
+  section describes the released pattern sets, and the specification says
+  that two lanes are built.
+
+What was run
+~~~~~~~~~~~~
+
+@RUNTABLE@
+
+Known limits
+~~~~~~~~~~~~
+
+@LIMITS@
+
+The results are in the README and in the run records Release, Core reset,
+Compact derivative and Stuck-at patterns.
+
 Release 1.3
 -----------
 

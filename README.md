@@ -126,8 +126,9 @@ Open or limited:
   change. The ECO's frozen comparison therefore starts from its swap stage,
   and the project's own `scripts/check_swap.py` holds that stage to the
   frozen database (runs/eco.rst). Tried again with the sign-off command's
-  version 1.6d on the release 1.3 build, from the frozen routed database:
-  still 10,691 changes, so the comparison still starts from the swap stage.
+  version 1.6d on the release 1.4 build, from the flow's routed database of
+  the frozen design: 10,785 changes, so the comparison still starts from the
+  swap stage.
 - The stuck-at patterns leave 1,754 faults in the macro class on the frozen
   design and its ECO and 1,730 on the derivative (mask pins stuck at 0, tied
   BIST pins, enables that stop every write, and about 380 address faults
@@ -145,10 +146,21 @@ Open or limited:
 - The ECO's views SDC reads the function mode's fast-corner setup 4.0 ps
   from sign-off against its 5 ps limit. No chip-level run has read the views
   of any design.
-- The derivative's flow repairs on the extraction unscaled, so its slow
-  corner's slew at the SRAM address pins is left to the closure ECO, which
-  aims 30% below each slew limit (runs/compact.rst). Its hold in func at
-  the fast corner is +0.029 ns, 6 ps under the released design's.
+- The flow repairs on the extraction unscaled, so the slow corner's slew at
+  the SRAM address pins of the frozen design and of the derivative is left
+  to their closure ECOs, which aim 30% below each slew limit (specification,
+  Closure ECO). The frozen design's closure leaves input port nets out of
+  hold repair. The kit update's ECO starts from the flow's routed database,
+  not from the closure's.
+- `make core-reset` runs on the RTL. On the frozen design's routed netlist
+  three widths (0.3, 8.4 and 20.4 ns, 90 resets) were run once as probes,
+  and passed (runs/core_reset.rst). No run holds `pkt_ready` low.
+- A stage's stamp hashes the settings of its own section of
+  `flow/settings.tcl` only up to the first comment line inside that
+  section, so in an existing build a change of a later setting, such as
+  the outline's utilization and aspect ratio or the placement padding, does
+  not rerun its stage. A clean build, as in CI
+  and `make signoff`, is not affected.
 - The kit check reads the kit files that each stage names in its log. The
   power grid stage reads none, and the GDS stream's LEF and GDS are not
   named in a log, so the check does not cover them. The SRAM views are held
