@@ -56,4 +56,15 @@ compact, ECO, no margin     route         +0.342    0.000     +0.050    0       
 compact, ECO, slew margin   route         +0.342    0.000     +0.050    0          0       1,330,508 (72%)      compact.rst
 compact, recorded           sign-off      +0.412    0.000     +0.029    0          0       71.8% utilization    compact.rst
 make signoff 1.3, three     sign-off      +0.369    0.000     +0.029    0          0       \-                   release.rst
+core reset, placed          placement     +0.193    0.000     -0.411    0          \-      1,267,284 (52%)      core_reset.rst
+core reset, tree            clock tree    +0.212    0.000     +0.050    \-         \-      1,324,642 (54%)      core_reset.rst
+core reset, global          global route  -0.053    -0.053    +0.051    0          \-      1,325,352 (54%)      core_reset.rst
+core reset, routed          route         +0.305    0.000     +0.047    0          0       1,325,515 (54%)      core_reset.rst
+core reset, sign-off        sign-off      +0.254    0.000     +0.005    0          0       \-                   core_reset.rst
+frozen closure, first       route         +0.184    0.000     +0.050    0          0       1,325,765 (54%)      core_reset.rst
+frozen closure, ports kept  route         +0.198    0.000     +0.050    0          0       1,325,740 (54%)      core_reset.rst
+ECO, rebuilt frozen         sign-off      +0.136    0.000     +0.044    0          0       \-                   eco.rst
+compact, rebuilt, global    global route  -0.132    -0.136    +0.053    0          \-      1,331,938 (72%)      core_reset.rst
+compact, rebuilt, routed    route         +0.348    0.000     +0.051    0          0       1,332,056 (72%)      core_reset.rst
+compact, rebuilt, closure   sign-off      +0.155    0.000     +0.050    0          0       1,332,161 (72%)      core_reset.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================

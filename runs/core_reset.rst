@@ -78,3 +78,58 @@ and the netlist's ``res0_ready``, ``res1_ready`` and ``pkt_valid`` fall two
 flop delays (0.2 ns in the models) after it. The bench now leaves an edge
 within 1 ns of the fall of ``rst_n`` unjudged, and all three widths passed.
 The full sweep was not run on a netlist, and no run holds ``pkt_ready`` low.
+
+Layout
+------
+
+The three designs were rebuilt from commit a6512e0 by ``make signoff`` in a
+clean checkout. Synthesis gave 28,484 cells against 28,369 before. The
+frozen flow closed as before, with the global route again reading about
+0.35 ns worse than the routed design:
+
+================== ============ ============ ============ ============
+stage              setup (ns)   hold (ns)    cells        time
+================== ============ ============ ============ ============
+placement          +0.193       -0.411       30,553       91 s
+clock tree         +0.212       +0.050       \-           173 s
+global route       -0.053       +0.051       \-           97 s
+detailed route     +0.305       +0.047       32,561       539 s
+================== ============ ============ ============ ============
+
+Global routing had no overflow (Metal2 45%, Metal3 43%). The routed DEF is
+a new file (SHA-256 bbdea4a0...), and a second clean build, made while the
+machine carried twice its cores in load, gave the same file, as it did for
+the derivative's routed DEF.
+
+Sign-off of that layout failed one check, ``electrical``, at one pin in all
+three modes, and read the fast-corner hold at +0.005 ns::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane0.u_stats.u_ram.u_macro/B_ADDR[3] 0.6011 ns (at most 0.5952)
+
+The flow repairs on the extraction as it is, and sign-off scales it by 1.12
+at the slow corner, so the frozen design now gets the closure ECO that the
+derivative already had, on the installed kit (specification, Closure ECO).
+Its first run added 17 buffers for slew and fanout and 4 hold buffers, and
+sign-off then failed ``antenna`` on one net::
+
+    fail nets: 1 nets break an antenna rule: net15073 on Metal2 at scan_in_2_buffer/A (ratio 382.98, at most 200.00)
+
+One hold buffer had gone on the net of ``scan_in[2]`` and been legalized
+next to the port, above the south macro row, while the port buffer stands
+680 um inside the core. Three diode rounds did not mend the 400 um of Metal2
+left on the port buffer's gate. The frozen design's closure therefore keeps
+input port nets out of hold repair, which then placed three hold buffers
+behind the port buffers, and no antenna violation was left.
+
+================== ================= ================= =================
+design             flow, routed      closure           sign-off, func
+================== ================= ================= =================
+``pinega_hec``     +0.305 / +0.047   +0.198 / +0.050   @FROZEN@
+``pinega_hec_eco`` \-                \-                +0.136 / +0.044
+compact            +0.348 / +0.051   +0.217 / +0.050   +0.155 / +0.050
+================== ================= ================= =================
+
+Setup at the slow corner and hold, the worse of the slow and fast corners,
+in ns. The closure ECO of the derivative added 10 buffers for slew and one
+hold buffer, on 22 rerouted nets, and the frozen design's 17 and three on
+40. The kit update's ECO is described in the kit update run record.

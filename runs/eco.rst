@@ -197,3 +197,39 @@ cells added    2 buffers, 4 diodes       5 buffers, 7 diodes
 nets rerouted  9,180                     9,221
 placed cells   32,384                    32,390
 ============== ========================= =========================
+
+Release 1.4: the rebuilt frozen design
+--------------------------------------
+
+The core-reset mend of release 1.4 (Core reset run record) rebuilt the
+frozen design from synthesis, and ``make eco`` ran unchanged on its routed
+database. The ECO's own timing of that database, with sign-off's scaled
+extraction at the slow corner, gave +0.198 ns of func setup on the installed
+kit and +0.067 ns with the updated rules. The release 1.0 layout had
++0.382 ns and +0.203 ns, so the rebuilt design starts with less margin, and
+the updated rules still cost it about 0.13 ns.
+
+The swap stage replaced 3,821 ``sg13g2_buf_1`` and 2,650 ``sg13g2_inv_1``
+(6,471 cells, of which 2,037 moved in legalization). The repair added two
+buffers for slew and three hold buffers in func, and shift and capture
+needed none. The measured results held (``make eco-check``)::
+
+    SWAP PASS 116602 instances, 6471 swapped by the table, nothing else changed
+    ok    moved cells: 26090 kept standard cells, 0 moved, 0 removed, 0.00% (limit 5.00%)
+    ECO PASS
+
+Sign-off of the ECO, slack in ns at slow / typical / fast, from the record
+run on the build of commit 3934ae9 (Release run record, Release 1.4):
+
+============== ========================= =========================
+mode, check    release 1.1               release 1.4
+============== ========================= =========================
+func setup     +0.369 / +1.375 / +1.900  +0.136 / +1.213 / +1.827
+func hold      +0.209 / +0.113 / +0.050  +0.150 / +0.083 / +0.044
+shift hold     +0.210 / +0.113 / +0.050  +0.150 / +0.083 / +0.044
+capture setup  +4.377 / +6.122 / +7.105  +4.521 / +6.187 / +7.122
+capture hold   +0.209 / +0.113 / +0.050  +0.150 / +0.083 / +0.044
+cells added    5 buffers, 7 diodes       5 buffers, 5 diodes
+nets rerouted  9,221                     9,719
+placed cells   32,390                    32,571
+============== ========================= =========================
