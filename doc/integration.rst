@@ -93,12 +93,12 @@ Metal1                 horizontal  0.44 um  row      rails on the cell rows
 ====================== =========== ======== ======== ==================================
 
 The specification limits the static IR drop to 3% on each rail. The
-sign-off run of the frozen design measured 0.103% (1.24 mV) at the typical
+sign-off run of the frozen design measured 0.107% (1.29 mV) at the typical
 corner on the sustained workload, fed on every TopMetal2 strap. The drops of
 the levels add, so a chip that holds the same 3% from its pads to every cell
-has 2.897% (34.8 mV at 1.2 V) left for its own grid on each rail, and must
+has 2.893% (34.7 mV at 1.2 V) left for its own grid on each rail, and must
 feed every strap for the block's figure to hold. The ECO's sign-off run
-measured 0.101% (1.21 mV) the same way.
+measured 0.108% (1.30 mV) the same way.
 
 Clocks
 ------
@@ -121,30 +121,30 @@ skew, and are not the balancing target.
 The mean register arrival below is the sign-off run's figure of each
 design, with its extraction scaled as sign-off scales it. The spread and the
 SRAM clock pins of the frozen design come from ``scripts/clock_report.tcl``
-on the routed database, with the flow's nominal extraction at every corner.
+on the closure ECO's routed database, with the flow's nominal extraction at every corner.
 
 ======= ========================================= ============ ================
 corner  insertion delay, ns                       pinega_hec   pinega_hec_eco
 ======= ========================================= ============ ================
-slow    core_clk registers, mean                  1.909        1.947
-slow    reg_clk registers, mean                   0.534        0.549
-slow    core_clk registers, spread (nominal)      0.411
-slow    SRAM clock pins, earliest-latest (nom.)   0.899-1.577
-typ     core_clk registers, mean                  1.213        1.235
-typ     reg_clk registers, mean                   0.336        0.345
-typ     core_clk registers, spread (nominal)      0.259
-typ     SRAM clock pins, earliest-latest (nom.)   0.585-1.030
-fast    core_clk registers, mean                  0.821        0.834
-fast    reg_clk registers, mean                   0.223        0.228
-fast    core_clk registers, spread (nominal)      0.185
-fast    SRAM clock pins, earliest-latest (nom.)   0.406-0.724
+slow    core_clk registers, mean                  1.800        1.845
+slow    reg_clk registers, mean                   0.533        0.546
+slow    core_clk registers, spread (nominal)      0.495
+slow    SRAM clock pins, earliest-latest (nom.)   0.823-1.462
+typ     core_clk registers, mean                  1.145        1.172
+typ     reg_clk registers, mean                   0.336        0.344
+typ     core_clk registers, spread (nominal)      0.317
+typ     SRAM clock pins, earliest-latest (nom.)   0.540-0.957
+fast    core_clk registers, mean                  0.776        0.792
+fast    reg_clk registers, mean                   0.223        0.227
+fast    core_clk registers, spread (nominal)      0.223
+fast    SRAM clock pins, earliest-latest (nom.)   0.374-0.675
 ======= ========================================= ============ ================
 
-The ECO's extra wire capacitance lengthens the tree by 38 ps at the slow
+The ECO's extra wire capacitance lengthens the tree by 45 ps at the slow
 corner, so a chip on the updated kit balances to the ECO's column. At the
-slow corner the code tables are clocked 0.35 ns and the other SRAM ports
-0.78 to 1.01 ns ahead of the registers that launch into them, and the port
-registers lie within 0.17 ns of the mean.
+slow corner the code tables are clocked 0.35 to 0.37 ns and the other SRAM
+ports 0.70 to 0.98 ns ahead of the registers that launch into them, and the
+port registers lie within 0.14 ns of the mean.
 
 Compact derivative
 ------------------
@@ -170,25 +170,25 @@ south Metal2  ``scan_*``, ``test_mode``               x 704.2 to 762.7
 
 The supply pins are 14 ``VDD`` and 15 ``VSS`` TopMetal2 straps across the
 width of the block, at the released width and pitch. The sign-off run of the
-derivative measured a static drop of 0.184% (2.21 mV) at the typical corner
-on the sustained workload, fed on every strap, so a chip has 2.816% of the
+derivative measured a static drop of 0.128% (1.53 mV) at the typical corner
+on the sustained workload, fed on every strap, so a chip has 2.872% of the
 3% left for its own grid.
 
 ======= ========================================= ======================
 corner  insertion delay, ns                       pinega_hec_compact
 ======= ========================================= ======================
-slow    core_clk registers, mean                  2.012
-slow    reg_clk registers, mean                   0.589
-typ     core_clk registers, mean                  1.273
-typ     reg_clk registers, mean                   0.370
-fast    core_clk registers, mean                  0.857
-fast    reg_clk registers, mean                   0.242
+slow    core_clk registers, mean                  2.078
+slow    reg_clk registers, mean                   0.552
+typ     core_clk registers, mean                  1.314
+typ     reg_clk registers, mean                   0.347
+fast    core_clk registers, mean                  0.886
+fast    reg_clk registers, mean                   0.229
 ======= ========================================= ======================
 
-The derivative's core_clk registers are clocked 0.10 ns later at the slow
-corner than the frozen design's and 0.07 ns later than the ECO's. A chip
+The derivative's core_clk registers are clocked 0.28 ns later at the slow
+corner than the frozen design's and 0.23 ns later than the ECO's. A chip
 that takes the derivative balances to this column, and its port registers
-lie within 0.19 ns of the mean.
+lie within 0.22 ns of the mean.
 
 Timing models
 -------------

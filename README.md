@@ -58,33 +58,33 @@ DEF is the same file as release 1.0's. The ECO's record is
 | four-state reset run, control outputs known | no unknown | none unknown on the RTL and the routed netlist | none unknown on the ECO netlist | none unknown on its netlist | met |
 | code tables under a core reset (R13) | inputs change only at clock edges | no asynchronous reset ahead of either table in the routed netlist; none between edges in simulation | none in the ECO netlist | none in its netlist | met |
 | register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | same RTL | met |
-| setup slack, func, slow / typical / fast | at least 0 | +0.382 / +1.387 / +1.909 ns | +0.369 / +1.375 / +1.900 ns | +0.412 / +1.370 / +1.902 ns | met |
-| hold slack, func, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | +0.142 / +0.073 / +0.029 ns | met |
-| recovery slack, func, slow / typical / fast | at least 0 | +3.916 / +5.687 / +6.702 ns | +4.476 / +6.025 / +6.913 ns | +4.553 / +6.090 / +6.958 ns | met |
-| setup slack, shift, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | +4.966 / +6.457 / +7.306 ns | met |
-| recovery slack, shift, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | +4.625 / +6.226 / +7.149 ns | met |
-| hold slack, shift, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.210 / +0.113 / +0.050 ns | +0.142 / +0.073 / +0.029 ns | met |
-| setup slack, capture, slow / typical / fast | at least 0 | +4.991 / +6.497 / +7.334 ns | +5.181 / +6.613 / +7.400 ns | +4.966 / +6.457 / +7.306 ns | met |
-| recovery slack, capture, slow / typical / fast | at least 0 | +3.861 / +5.806 / +6.906 ns | +4.377 / +6.122 / +7.105 ns | +4.625 / +6.226 / +7.149 ns | met |
-| hold slack, capture, slow / typical / fast | at least 0 | +0.171 / +0.089 / +0.035 ns | +0.209 / +0.113 / +0.050 ns | +0.142 / +0.073 / +0.029 ns | met |
-| port skew against the mean arrival | 300 ps | 162 ps | 156 ps | 186 ps | met |
-| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.909 / 1.213 / 0.821 ns | 1.947 / 1.235 / 0.834 ns | 2.012 / 1.273 / 0.857 ns | recorded |
-| reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.549 / 0.345 / 0.228 ns | 0.589 / 0.370 / 0.242 ns | recorded |
-| starting utilization | 52%, within 1 point, in the flow's settings and at the floorplan (`make check-floorplan-settings`, `make check-floorplan`); derivative 69%, within 1 point (`make check-floorplan-settings-compact`, `make check-floorplan-compact`) | 51.9% at the floorplan, 54.2% routed | floorplan kept | 68.6% at the floorplan, 71.8% routed | met |
+| setup slack, func, slow / typical / fast | at least 0 | +0.255 / +1.277 / +1.867 ns | +0.136 / +1.213 / +1.827 ns | +0.155 / +1.222 / +1.817 ns | met |
+| hold slack, func, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.207 / +0.116 / +0.050 ns | met |
+| recovery slack, func, slow / typical / fast | at least 0 | +4.095 / +5.782 / +6.744 ns | +4.471 / +6.010 / +6.887 ns | +4.632 / +6.107 / +6.958 ns | met |
+| setup slack, shift, slow / typical / fast | at least 0 | +4.176 / +5.978 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
+| recovery slack, shift, slow / typical / fast | at least 0 | +4.183 / +5.980 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
+| hold slack, shift, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.206 / +0.116 / +0.050 ns | met |
+| setup slack, capture, slow / typical / fast | at least 0 | +4.176 / +5.978 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
+| recovery slack, capture, slow / typical / fast | at least 0 | +4.183 / +5.980 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
+| hold slack, capture, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.207 / +0.116 / +0.050 ns | met |
+| port skew against the mean arrival | 300 ps | 137 ps | 136 ps | 221 ps | met |
+| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.800 / 1.145 / 0.776 ns | 1.845 / 1.172 / 0.792 ns | 2.078 / 1.314 / 0.886 ns | recorded |
+| reg_clk insertion, slow / typical / fast | none; recorded | 0.533 / 0.336 / 0.223 ns | 0.546 / 0.344 / 0.227 ns | 0.552 / 0.347 / 0.229 ns | recorded |
+| starting utilization | 52%, within 1 point, in the flow's settings and at the floorplan (`make check-floorplan-settings`, `make check-floorplan`); derivative 69%, within 1 point (`make check-floorplan-settings-compact`, `make check-floorplan-compact`) | 51.9% at the floorplan, 54.2% routed | floorplan kept | 68.6% at the floorplan, 71.9% routed | met |
 | die area, 3:2 | `die_area_um2` at most 2,600,000 | 2,560,335 um2 (1,959.72 x 1,306.48 um) | unchanged | | met |
 | derivative die, width, height and area (R27) | at most 1,980 um, 990 um and 1,960,200 um2 | | | 1,980.00 x 990.00 um, 1,960,200 um2 | met |
-| placed cells | about 32,000 | 32,378 | 32,390 | 31,820 | met |
-| static IR drop per rail | 3% | 0.103% (1.24 mV) | 0.101% (1.21 mV) | 0.184% (2.21 mV) | met |
-| power, workload | none | 60.1 mW | 60.8 mW | 59.8 mW | recorded |
-| power by group: clock, macros, sequential, combinational | none | 17.4, 23.6, 14.9, 4.2 mW | 17.6, 23.6, 15.0, 4.6 mW | 16.7, 23.6, 15.0, 4.5 mW | recorded |
+| placed cells | about 32,000 | 32,581 | 32,571 | 32,145 | met |
+| static IR drop per rail | 3% | 0.107% (1.29 mV) | 0.108% (1.30 mV) | 0.128% (1.53 mV) | met |
+| power, workload | none | 60.0 mW | 60.7 mW | 59.4 mW | recorded |
+| power by group: clock, macros, sequential, combinational | none | 17.3, 23.6, 15.0, 4.1 mW | 17.5, 23.6, 15.0, 4.6 mW | 16.3, 23.6, 15.0, 4.5 mW | recorded |
 | routing checker, DRC | no marker | 0, 0 | 0, 0 | 0, 0 | met |
 | LVS | clean | clean | clean | clean | met |
 | equivalence, crossings, structure, electrical, antennas | pass | pass | pass | pass | met |
-| frozen routed DEF (R20) | equal to release 1.0's | equal, SHA-256 609f889e (`make frozen-def`) |  |  | met |
-| withdrawn cells in the netlist | none (kit update) | 3,769 `sg13g2_buf_1`, 2,608 `sg13g2_inv_1` | 0 | 0 | met |
+| frozen routed DEF (R20) | equal to the release's | equal to release 1.4's, SHA-256 bbdea4a0 (`make frozen-def`) |  |  | met |
+| withdrawn cells in the netlist | none (kit update) | 3,821 `sg13g2_buf_1`, 2,650 `sg13g2_inv_1` | 0 | 0 | met |
 | macros, pins and outline | unchanged (kit update) |  | unchanged (`make eco-check`, sign-off `frozen`) |  | met |
-| kept standard cells moved | at most 5% (kit update) |  | 0 of 26,001 (0.00%) |  | met |
-| cells added, resized and moved by the ECO | none |  | 6,377 swapped (2,070 of them moved), 5 buffers (3 for shift hold) and 7 antenna diodes added, 9,221 nets rerouted | closure ECO: 13 buffers on 9 nets, 22 nets rerouted | recorded |
+| kept standard cells moved | at most 5% (kit update) |  | 0 of 26,090 (0.00%) |  | met |
+| cells added, resized and moved by the ECO | none | closure ECO: 17 buffers for slew and fanout and 3 hold buffers, 40 nets rerouted | 6,471 swapped (2,037 of them moved), 5 buffers (3 for hold in func) and 5 antenna diodes added, 9,719 nets rerouted | closure ECO: 10 buffers for slew and 1 hold buffer, 22 nets rerouted | recorded |
 | hand-off SPEF against the sign-off extraction | equal, net by net | 3 of 3 corners | 3 of 3 corners | 3 of 3 corners | met |
 | LEF abstract against the routed database | outline, pins, obstructions | pass | pass | pass | met |
 | Liberty models against flat timing, 3 modes x 3 corners (R18, R19) | at most 10 ps optimistic; insertion within 20 ps | +0.003 ns optimism at most, insertion within 0.001 ns | +0.003 ns, within 0.001 ns | +0.003 ns, within 0.001 ns | met |
