@@ -121,7 +121,8 @@ skew, and are not the balancing target.
 The mean register arrival below is the sign-off run's figure of each
 design, with its extraction scaled as sign-off scales it. The spread and the
 SRAM clock pins of the frozen design come from ``scripts/clock_report.tcl``
-on the closure ECO's routed database, with the flow's nominal extraction at every corner.
+on the closure ECO's database, with the flow's nominal extraction at every
+corner.
 
 ======= ========================================= ============ ================
 corner  insertion delay, ns                       pinega_hec   pinega_hec_eco
