@@ -76,8 +76,9 @@ probe at 8.4 ns failed one reset on the bench's own check that no port takes
 a transfer while ``rst_n`` is low: ``rst_n`` fell 0.145 ns before an edge,
 and the netlist's ``res0_ready``, ``res1_ready`` and ``pkt_valid`` fall two
 flop delays (0.2 ns in the models) after it. The bench now leaves an edge
-within 1 ns of the fall of ``rst_n`` unjudged, and all three widths passed.
-The full sweep was not run on a netlist, and no run holds ``pkt_ready`` low.
+within 1 ns of the fall of ``rst_n`` unjudged, and all three widths passed,
+on that netlist and on the netlist of the frozen design's closure ECO. The
+full sweep was not run on a netlist, and no run holds ``pkt_ready`` low.
 
 Layout
 ------
@@ -124,7 +125,7 @@ behind the port buffers, and no antenna violation was left.
 ================== ================= ================= =================
 design             flow, routed      closure           sign-off, func
 ================== ================= ================= =================
-``pinega_hec``     +0.305 / +0.047   +0.198 / +0.050   @FROZEN@
+``pinega_hec``     +0.305 / +0.047   +0.198 / +0.050   +0.255 / +0.045
 ``pinega_hec_eco`` \-                \-                +0.136 / +0.044
 compact            +0.348 / +0.051   +0.217 / +0.050   +0.155 / +0.050
 ================== ================= ================= =================

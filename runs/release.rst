@@ -1,6 +1,48 @@
 Releases: sign-off of the designs and the hand-off
 ==================================================
 
+Release 1.4
+-----------
+
+Release 1.4 rests on a ``make signoff`` from a clean checkout of commit
+0c55f7e, outside the project's own folder, and a ``signoff run ...
+--release`` of each of the three configurations on the build of that run,
+from a second checkout of the same commit beside the locked limits. Commit
+9711248 is the last commit before it that changes a file that the build
+reads.
+
+Earlier runs
+~~~~~~~~~~~~
+
+A first ``make signoff`` on commit 6e6699c rebuilt the three designs from
+the mended RTL. It gave the frozen design's new routed DEF, whose hash
+commit 6e6699c records, and sign-off failed the frozen design on one slew
+pin (Core reset run record) and ``record`` on all three, since
+``runs/signoff.csv`` still held release 1.3's figures. The ECO and the
+derivative passed every other check. It was stopped once the closure ECO of
+the frozen design was written.
+
+A second one, started on commit 3934ae9, was moved to commit 9711248 during
+the frozen flow. The make process that builds the frozen closure had read
+``eco/closure.mk`` before the move, so it ran the closure without keeping
+the input port nets out of hold repair, and the frozen design failed
+``antenna`` again. It was stopped, and the run below was started anew.
+
+``runs/signoff.csv`` was written by ``signoff run ... --record`` of each
+configuration on the build of the first run, with the frozen closure of
+commit 9711248 added (SIGNOFF PASS for all three, the record item aside),
+before the run below reached its record items.
+
+Confirming run
+~~~~~~~~~~~~~~
+
+@CONFIRM@
+
+Release runs
+~~~~~~~~~~~~
+
+@RELEASE@
+
 Release 1.3
 -----------
 

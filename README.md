@@ -21,28 +21,25 @@ review in [doc/design_review.rst](doc/design_review.rst) and the release
 notes in [doc/release.rst](doc/release.rst). The runs of the flow and the
 ECO are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** Release 1.3 adds `pinega_hec_compact`, the coder laid out for
-a second chip's slot of 1,980 x 990 um on the updated kit, as a third design
-built by the same scripts with its own configuration. The released design
-and its ECO stay as release 1.2 signed them off. `make signoff` on a clean
-checkout of commit c058b60 rebuilt the frozen design, the kit copy, the
-ECO and the derivative, and gave SIGNOFF PASS for all three, each in the
-modes func, shift and capture. Every own check, views
-check, pattern generation, pattern simulation and planted-fault check of
-that run passed, and `signoff run --release` then passed for the three
-configurations on its build (the frozen design's at its second start, the
-first having run ahead of the views that two of its faults read;
-runs/release.rst). The run took 248 minutes. Nothing stands in
+**Sign-off.** Release 1.4 mends a core reset shorter than about two and a
+half `clk` cycles, which could leave a cut image's bits at the front of a
+segment's next image (runs/core_reset.rst). The bit packer takes an item as
+valid only by its kind, and all three designs are rebuilt from that RTL.
+The frozen design and the derivative are each closed by a scripted closure
+ECO on their routed databases, and the kit update's ECO is carried out
+again on the rebuilt frozen database. @SIGNOFF@ Nothing stands in
 `signoff/pending`. The releases are described in doc/release.rst.
 
 ## Targets and results
 
 The frozen design is timed on the installed kit, and the ECO and the
 derivative on the updated kit copy. Every figure comes from that `make
-signoff` run on commit c058b60, whose sign-off figures equal those recorded
+signoff` run on commit 0c55f7e, whose sign-off figures equal those recorded
 in [runs/signoff.csv](runs/signoff.csv), except the latency, which `make
-latency` measures on the RTL that all three share. The frozen design's routed
-DEF is the same file as release 1.0's. The ECO's record is
+latency` measures on the RTL that all three share. The frozen design's
+figures are those of its closure ECO's layout, whose flow's routed DEF is
+the file that `make frozen-def` holds. The rebuild's record is
+[runs/core_reset.rst](runs/core_reset.rst), the ECO's
 [runs/eco.rst](runs/eco.rst), the derivative's
 [runs/compact.rst](runs/compact.rst) and the patterns'
 [runs/atpg.rst](runs/atpg.rst).
@@ -58,6 +55,7 @@ DEF is the same file as release 1.0's. The ECO's record is
 | four-state reset run, control outputs known | no unknown | none unknown on the RTL and the routed netlist | none unknown on the ECO netlist | none unknown on its netlist | met |
 | code tables under a core reset (R13) | inputs change only at clock edges | no asynchronous reset ahead of either table in the routed netlist; none between edges in simulation | none in the ECO netlist | none in its netlist | met |
 | register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | same RTL | met |
+| next image of every segment after a core reset of any low time | the model's stream, bit for bit | 450 resets of 0.3 ns to three `clk` cycles at 29 phases in mid-traffic, all images as the model (`make core-reset`, RTL); three widths on the routed netlist as probes | same RTL | same RTL | met |
 | setup slack, func, slow / typical / fast | at least 0 | +0.255 / +1.277 / +1.867 ns | +0.136 / +1.213 / +1.827 ns | +0.155 / +1.222 / +1.817 ns | met |
 | hold slack, func, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.207 / +0.116 / +0.050 ns | met |
 | recovery slack, func, slow / typical / fast | at least 0 | +4.095 / +5.782 / +6.744 ns | +4.471 / +6.010 / +6.887 ns | +4.632 / +6.107 / +6.958 ns | met |
@@ -103,13 +101,14 @@ DEF is the same file as release 1.0's. The ECO's record is
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its code sets, the RTL
-(frozen at 66049c0), the testbench with all twelve runs, coverage and
-mutants, the constraints of the three modes, the flow from synthesis to
-GDS, the late kit update applied by script and carried through by ECO on the
-frozen database with hold repaired in every mode, the compact derivative
-built on the updated kit by the same scripts with its own configuration and
-closed by a scripted ECO on its routed database, all three designs signed
-off from one clean `make signoff`, the release runs, the hand-off views of
+(frozen at 66049c0, mended at a6512e0 for short core resets), the testbench
+with all twelve runs, coverage and mutants, the core reset bench, the
+constraints of the three modes, the flow from synthesis to GDS with a
+scripted closure ECO on the routed database, the late kit update applied by
+script and carried through by ECO on the frozen database with hold repaired
+in every mode, the compact derivative built on the updated kit by the same
+scripts with its own configuration, all three designs signed off from one
+clean `make signoff`, the release runs, the hand-off views of
 all three with one-sided model checks and SDC checks, the chain
 description, and the stuck-at patterns with memory read-back, above the
 coverage target on all three designs, with their gate simulation at the
