@@ -521,9 +521,9 @@ record):
 ==================== ===== ================= ========= ============= ==============
 set                  flush capture and reset read-back test coverage fault coverage
 ==================== ===== ================= ========= ============= ==============
-pinega_hec           1     2,573             1,576     97.36%        93.35%
-pinega_hec_eco       1     2,558             1,579     97.36%        93.34%
-pinega_hec_compact   1     2,653             1,578     97.25%        93.22%
+pinega_hec           1     2,571             1,579     97.30%        93.32%
+pinega_hec_eco       1     2,590             1,585     97.30%        93.33%
+pinega_hec_compact   1     2,653             1,598     97.37%        93.39%
 ==================== ===== ================= ========= ============= ==============
 
 Port budgets

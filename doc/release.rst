@@ -9,7 +9,9 @@ cycles, which could leave a cut image's bits at the front of a segment's
 next image (Core reset run record). All three designs are rebuilt from the
 mended RTL and signed off again. The release is the commit that adds this
 section. Its ``make signoff`` run was made on a clean checkout of commit
-@RUNCOMMIT@, the last commit that changes a file that the build reads.
+0c55f7e. Commit 9711248 is the last commit before it that changes a file
+that the build reads, and the commits after it change documents and run
+records only.
 
 What changed
 ~~~~~~~~~~~~
@@ -50,7 +52,21 @@ What was run
 Known limits
 ~~~~~~~~~~~~
 
-@LIMITS@
+* The rebuilt frozen design has less setup margin at the slow corner than
+  release 1.3's: +0.255 ns on the installed kit and +0.136 ns after the kit
+  update's ECO, against +0.382 and +0.369 ns. The derivative has +0.155 ns.
+* The kit update's ECO starts from the frozen design's routed database as
+  the flow left it, so the 20 buffers of the frozen design's closure ECO are
+  not in it. The ECO repairs slew and hold under its own rules.
+* ``make core-reset`` runs on the RTL. On routed netlists it was run as a
+  probe at three widths only, and no run holds ``pkt_ready`` low.
+* A stage's stamp misses the settings that follow a comment line in its
+  section, so an existing build does not rerun a stage for them. Clean
+  builds are not affected.
+* No chip-level run has read the views of any design.
+* The ECO's frozen comparison still starts from its swap stage: read from
+  the rebuilt frozen design's routed database, the sign-off command's
+  version 1.6d counted 10,785 changes.
 
 The results are in the README and in the run records Release, Core reset,
 Compact derivative and Stuck-at patterns.

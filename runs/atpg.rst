@@ -301,3 +301,36 @@ kept in the repository.
 
 Not checked: the runs used the release 1.2 build, not a ``make signoff``
 from a clean checkout. The planted faults remain the 20 drawn with seed 1.
+
+Release 1.4: the rebuilt netlists
+---------------------------------
+
+The core-reset mend rebuilt all three netlists, and the frozen design's
+patterns now come from its closure ECO's netlist. ``make signoff`` on
+commit 0c55f7e generated the three sets side by side at 5 threads each,
+with seed 12345:
+
+========================== ================ ================== ======================
+class                      ``pinega_hec``   ``pinega_hec_eco`` ``pinega_hec_compact``
+========================== ================ ================== ======================
+faults, collapsed          148,418          148,418            147,588
+chain (flush, pattern 0)   35,720           35,720             35,671
+capture and reset patterns 97,590           97,590             96,880
+read-back patterns         5,200            5,210              5,276
+redundant                  1,156            1,156              1,138
+tied                       4,870            4,870              4,870
+test_mode                  32               32                 30
+macro                      1,768            1,768              1,723
+aborted                    2,082            2,072              2,000
+fault coverage             93.32%           93.33%             93.39%
+test coverage              97.30%           97.30%             97.37%
+patterns                   4,151            4,176              4,252
+read-back patterns         1,579            1,585              1,598
+run time, 5 threads        1,049 s          1,043 s            1,053 s
+========================== ================ ================== ======================
+
+The collapsed list of the frozen design grew by 417 faults on the rebuilt
+netlist. Of the aborted faults, 1,945, 1,935
+and 1,863 are on scan enable, 1,107, 1,107 and 1,106 of them where D comes
+from later cells of the same chain. The macro class holds 391 address
+faults in the frozen design and the ECO and 383 in the derivative.

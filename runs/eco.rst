@@ -218,8 +218,8 @@ needed none. The measured results held (``make eco-check``)::
     ok    moved cells: 26090 kept standard cells, 0 moved, 0 removed, 0.00% (limit 5.00%)
     ECO PASS
 
-Sign-off of the ECO, slack in ns at slow / typical / fast, from the record
-run on the build of commit 3934ae9 (Release run record, Release 1.4):
+Sign-off of the ECO, slack in ns at slow / typical / fast, from the sign-off
+run of ``make signoff`` on commit 0c55f7e (Release run record, Release 1.4):
 
 ============== ========================= =========================
 mode, check    release 1.1               release 1.4

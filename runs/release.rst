@@ -26,7 +26,11 @@ A second one, started on commit 3934ae9, was moved to commit 9711248 during
 the frozen flow. The make process that builds the frozen closure had read
 ``eco/closure.mk`` before the move, so it ran the closure without keeping
 the input port nets out of hold repair, and the frozen design failed
-``antenna`` again. It was stopped, and the run below was started anew.
+``antenna`` again. It was stopped. A third, on commit 0c55f7e, lost its
+top-level make 12 s after the start to a SIGTERM from a process-kill command
+whose pattern matched the text of the ``signoff`` recipe. Its sub-makes
+finished both flows and both closures, but no sign-off step ran. The run
+below was started anew on the same commit.
 
 ``runs/signoff.csv`` was written by ``signoff run ... --record`` of each
 configuration on the build of the first run, with the frozen closure of

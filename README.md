@@ -87,12 +87,12 @@ the file that `make frozen-def` holds. The rebuild's record is
 | LEF abstract against the routed database | outline, pins, obstructions | pass | pass | pass | met |
 | Liberty models against flat timing, 3 modes x 3 corners (R18, R19) | at most 10 ps optimistic; insertion within 20 ps | +0.003 ns optimism at most, insertion within 0.001 ns | +0.003 ns, within 0.001 ns | +0.003 ns, within 0.001 ns | met |
 | models' worst pessimism by port group: reset, residual, packet, register, scan | reported; above 0.3 ns explained | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.001, 0.002, 0.003 ns | 0.000, 0.000, 0.002, 0.002, 0.003 ns | met |
-| views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 1.9 ps | within 4.0 ps | within 3.0 ps | met |
+| views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 2.8 ps | within 2.3 ps | within 0.7 ps | met |
 | chain description and scan shift, all eight chains | cell order and resets as described | 8 of 8, both resets clear the listed cells | 8 of 8, same | 8 of 8, same | met |
-| chain test (flush, pattern 0) | fault-simulated in shift, fill and scan-in stated | 35,876 faults detected | 35,876 | 35,542 | recorded |
-| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,194, 5,086, 1,199, 4,870, 32, 1,754, 1,990 of 148,001 | 97,194, 5,077, 1,199, 4,870, 32, 1,754, 1,999 of 148,001 | 96,719, 5,164, 1,205, 4,870, 30, 1,730, 2,156 of 147,416 | recorded |
-| stuck-at test coverage (fault coverage) | at least 95% | 97.36% (93.35%) | 97.36% (93.34%) | 97.25% (93.22%) | met |
-| stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,573, 1,576 | 1, 2,558, 1,579 | 1, 2,653, 1,578 | recorded |
+| chain test (flush, pattern 0) | fault-simulated in shift, fill and scan-in stated | 35,720 faults detected | 35,720 | 35,671 | recorded |
+| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,590, 5,200, 1,156, 4,870, 32, 1,768, 2,082 of 148,418 | 97,590, 5,210, 1,156, 4,870, 32, 1,768, 2,072 of 148,418 | 96,880, 5,276, 1,138, 4,870, 30, 1,723, 2,000 of 147,588 | recorded |
+| stuck-at test coverage (fault coverage) | at least 95% | 97.30% (93.32%) | 97.30% (93.33%) | 97.37% (93.39%) | met |
+| stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,571, 1,579 | 1, 2,590, 1,585 | 1, 2,653, 1,598 | recorded |
 | patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,232,449 bits, none differ | 1, 256 (all six macros), 64; 1,239,590 bits, none differ | 1, 256 (all six macros), 64; 1,231,775 bits, none differ | met |
 | every pattern in the gate simulator, parallel load | every unmasked bit | 4,149 of 4,150 (all but the flush); 16,782,955 bits, none differ | 4,137 of 4,138; 16,737,901 bits, none differ | 4,231 of 4,232; 17,116,810 bits, none differ | met |
 | planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_DIN[21]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_buffer.u_ram_low.u_macro/A_DIN[31]` stuck at 1) | met |
@@ -128,11 +128,11 @@ Open or limited:
   version 1.6d on the release 1.4 build, from the flow's routed database of
   the frozen design: 10,785 changes, so the comparison still starts from the
   swap stage.
-- The stuck-at patterns leave 1,754 faults in the macro class on the frozen
-  design and its ECO and 1,730 on the derivative (mask pins stuck at 0, tied
-  BIST pins, enables that stop every write, and about 380 address faults
-  whose problems were unsatisfiable), and 1,990 to 2,156 aborted, 1,865 to
-  2,015 of them on scan enable, where a flop that takes D while shifting
+- The stuck-at patterns leave 1,768 faults in the macro class on the frozen
+  design and its ECO and 1,723 on the derivative (mask pins stuck at 0, tied
+  BIST pins, enables that stop every write, and about 390 address faults
+  whose problems were unsatisfiable), and 2,000 to 2,082 aborted, 1,863 to
+  1,945 of them on scan enable, where a flop that takes D while shifting
   mostly feeds back its own unknown power-up value through later cells of
   its chain (runs/atpg.rst).
 - The gate simulation shifts only a fixed set of the patterns through the
@@ -142,9 +142,7 @@ Open or limited:
   takes an uncertain clock pulse as unknown, as the kit's flop model does,
   while the capture simulation keeps the exact rule; the parallel
   simulation of every capture pattern matched.
-- The ECO's views SDC reads the function mode's fast-corner setup 4.0 ps
-  from sign-off against its 5 ps limit. No chip-level run has read the views
-  of any design.
+- No chip-level run has read the views of any design.
 - The flow repairs on the extraction unscaled, so the slow corner's slew at
   the SRAM address pins of the frozen design and of the derivative is left
   to their closure ECOs, which aim 30% below each slew limit (specification,
