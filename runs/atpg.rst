@@ -330,7 +330,7 @@ run time, 5 threads        1,049 s          1,043 s            1,053 s
 ========================== ================ ================== ======================
 
 The collapsed list of the frozen design grew by 417 faults on the rebuilt
-netlist. Of the aborted faults, 1,945, 1,935
-and 1,863 are on scan enable, 1,107, 1,107 and 1,106 of them where D comes
-from later cells of the same chain. The macro class holds 391 address
+netlist. Of the aborted faults, 1,945, 1,935 and 1,863 are on scan enable,
+1,107, 1,107 and 1,106 of them where D comes from later cells of the same
+chain. The macro class holds 391 address
 faults in the frozen design and the ECO and 383 in the derivative.
