@@ -47,7 +47,23 @@ What changed
 What was run
 ~~~~~~~~~~~~
 
-@RUNTABLE@
+============================================ ====================================
+run                                          result
+============================================ ====================================
+``make core-reset`` on the RTL of 93b868f    CORE RESET FAIL, 233 of 450 resets
+and of a6512e0                               spoiled an image; then PASS, 450
+``make signoff`` on a clean checkout of      SIGNOFF PASS for ``pinega_hec``,
+0c55f7e: three designs built, two closure    ``pinega_hec_eco`` and
+ECOs and the kit update's ECO, three         ``pinega_hec_compact`` in func,
+sign-off runs, own checks, views and their   shift and capture; every own check,
+checks, stuck-at patterns, the fixed set     views check, pattern simulation and
+shifted and every pattern loaded in          planted-fault check passed; test
+parallel on each routed netlist, planted     coverage 97.30%, 97.30% and 97.37%;
+faults                                       131 minutes
+``signoff run ... --release`` of the three   SIGNOFF PASS, all three
+configurations on that run's build
+``make ci`` (CI on every landing)            passed
+============================================ ====================================
 
 Known limits
 ~~~~~~~~~~~~

@@ -40,12 +40,87 @@ before the run below reached its record items.
 Confirming run
 ~~~~~~~~~~~~~~
 
-@CONFIRM@
+``make signoff`` started at 02:12 UTC. It built the kit copy, then the
+frozen design (19 minutes to GDS, then 5 minutes of closure ECO) beside the
+derivative (22 minutes to GDS, then 9 minutes of closure ECO), then the kit
+update's ECO (14 minutes), and signed off each design in func, shift and capture::
+
+    SIGNOFF PASS pinega_hec: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 31 passed; not applicable: lock, rebuilt, levels
+
+Each run's record item passed 19 of 19 against ``runs/signoff.csv``, and
+every sign-off figure equals that of the record runs above. The frozen
+design's routed DEF was again the file that commit 6e6699c records. The own
+checks passed on all three designs::
+
+    DEF PASS build/flow/9_final.def equals release 1.4's routed DEF
+    LATENCY PASS worst 8 cycles over 120 samples, limit 12
+    TABLES PASS 6 core resets, 5 and 4 of them during table reads
+    CORE RESET PASS 450 resets, 29 phases, widths 0.3 to 26.1 ns, 116351 samples coded before them, every image as the model
+    SWAP PASS 116602 instances, 6471 swapped by the table, nothing else changed
+    ok    moved cells: 26090 kept standard cells, 0 moved, 0 removed, 0.00% (limit 5.00%)
+    ECO PASS
+    ok    starting utilization 51.89% within 1 point of 52% (cells and macros over the core, Floorplan, Outline)
+    ok    starting utilization 68.65% within 1 point of 69% (cells and macros over the core, Floorplan, The compact derivative, Outline)
+    KIT PASS build/compact used build/kit_update in every stage through eco
+    SCAN PASS 8 chains, 3256 cycles at 40 ns                      (each design)
+    SCAN PASS resets: rst_n clears 656 cells and reg_rst_n 10, as described
+
+with the four-state run and the table drivers passing on each netlist
+(``XCHECK PASS``, ``TABLES PASS``). Every views check passed: 9 SPEF
+corners, 3 abstracts, 27 model checks and 27 SDC checks. The largest
+difference at one end between the views' SDC and sign-off was 2.8 ps
+(frozen design), 2.3 ps (ECO) and 0.7 ps (derivative).
+
+The stuck-at patterns of the three designs were generated side by side at
+5 threads each (18 minutes) and simulated at 5 processes each::
+
+    ATPG PASS pinega_hec test coverage 97.30% against at least 95.00%
+    ATPG PASS pinega_hec_eco test coverage 97.30% against at least 95.00%
+    ATPG PASS pinega_hec_compact test coverage 97.37% against at least 95.00%
+    PATTERNS PASS 321 of 4151 patterns of pinega_hec, 1229177 bits compared, 26.8 min on 5 processes
+    PATTERNS PASS 321 of 4176 patterns of pinega_hec_eco, 1225089 bits compared, 27.3 min on 5 processes
+    PATTERNS PASS 321 of 4252 patterns of pinega_hec_compact, 1230769 bits compared, 27.6 min on 5 processes
+    PARALLEL PASS 4150 of 4151 patterns of pinega_hec (capture 2563, readback 1579, reset 8), 16722100 bits compared, 1.9 min on 5 processes
+    PARALLEL PASS 4175 of 4176 patterns of pinega_hec_eco (capture 2582, readback 1585, reset 8), 16832888 bits compared, 1.9 min on 5 processes
+    PARALLEL PASS 4251 of 4252 patterns of pinega_hec_compact (capture 2645, readback 1598, reset 8), 17186652 bits compared, 2.0 min on 5 processes
+    PLANTED PASS 20 faults, 8 of them detected by readback patterns only, 1 on a macro input pin   (each design)
+
+The macro-pin fault is ``u_lane1.u_stats.u_ram.u_macro/A_ADDR[6]`` stuck at
+1 in the frozen design and its ECO, and
+``u_lane1.u_walker.u_ram.u_macro/A_DIN[15]`` stuck at 0 in the derivative.
+
+``make signoff`` ended with status 0 after 7,843 s (131 minutes), against
+248 for release 1.3, whose run shared the machine with its release runs for
+85 minutes. The three release runs below shared the machine with this run's
+views checks, pattern generation and pattern simulation.
+
 
 Release runs
 ~~~~~~~~~~~~
 
-@RELEASE@
+``signoff run signoff/NAME.toml --release`` ran for the three
+configurations on the build of that ``make signoff`` run, from a checkout of
+commit 0c55f7e beside the locked limits, each into its own output folder at
+4 threads, beside the run's own later steps. The derivative's (16 minutes)
+and the ECO's (16 minutes) started once their sign-off runs had passed, the
+frozen design's (20 minutes) once the views checks had passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 223 s
+    PASS  record       19 of 19 items passed, 0 s
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS pinega_hec: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS pinega_hec_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pinega_hec_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+The frozen design's faults now include the packer's valid by length alone,
+which fails ``make core-reset``, and a wrong utilization in its settings,
+which fails ``make check-floorplan-settings``. The derivative's include the
+same for its configuration. The ECO's faults check passed 7 of 7 and the
+derivative's 4 of 4.
+
 
 Release 1.3
 -----------

@@ -27,7 +27,13 @@ segment's next image (runs/core_reset.rst). The bit packer takes an item as
 valid only by its kind, and all three designs are rebuilt from that RTL.
 The frozen design and the derivative are each closed by a scripted closure
 ECO on their routed databases, and the kit update's ECO is carried out
-again on the rebuilt frozen database. @SIGNOFF@ Nothing stands in
+again on the rebuilt frozen database. `make signoff` on a clean checkout of commit 0c55f7e rebuilt the kit
+copy, the three designs, both closure ECOs and the kit update's ECO, and
+gave SIGNOFF PASS for all three, each in the modes func, shift and capture.
+Every own check, views check, pattern generation, pattern simulation and
+planted-fault check of that run passed, and `signoff run --release` then
+passed for the three configurations on its build (runs/release.rst). The
+run took 131 minutes. Nothing stands in
 `signoff/pending`. The releases are described in doc/release.rst.
 
 ## Targets and results
@@ -93,9 +99,9 @@ the file that `make frozen-def` holds. The rebuild's record is
 | stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,590, 5,200, 1,156, 4,870, 32, 1,768, 2,082 of 148,418 | 97,590, 5,210, 1,156, 4,870, 32, 1,768, 2,072 of 148,418 | 96,880, 5,276, 1,138, 4,870, 30, 1,723, 2,000 of 147,588 | recorded |
 | stuck-at test coverage (fault coverage) | at least 95% | 97.30% (93.32%) | 97.30% (93.33%) | 97.37% (93.39%) | met |
 | stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,571, 1,579 | 1, 2,590, 1,585 | 1, 2,653, 1,598 | recorded |
-| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,232,449 bits, none differ | 1, 256 (all six macros), 64; 1,239,590 bits, none differ | 1, 256 (all six macros), 64; 1,231,775 bits, none differ | met |
-| every pattern in the gate simulator, parallel load | every unmasked bit | 4,149 of 4,150 (all but the flush); 16,782,955 bits, none differ | 4,137 of 4,138; 16,737,901 bits, none differ | 4,231 of 4,232; 17,116,810 bits, none differ | met |
-| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_DIN[21]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_buffer.u_ram_low.u_macro/A_DIN[31]` stuck at 1) | met |
+| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,229,177 bits, none differ | 1, 256 (all six macros), 64; 1,225,089 bits, none differ | 1, 256 (all six macros), 64; 1,230,769 bits, none differ | met |
+| every pattern in the gate simulator, parallel load | every unmasked bit | 4,150 of 4,151 (all but the flush); 16,722,100 bits, none differ | 4,175 of 4,176; 16,832,888 bits, none differ | 4,251 of 4,252; 17,186,652 bits, none differ | met |
+| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_ADDR[6]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_lane1.u_walker.u_ram.u_macro/A_DIN[15]` stuck at 0) | met |
 | record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | 19 of 19 | met |
 
 ## What is closed and what is open
@@ -181,7 +187,7 @@ IHP SG13G2 kit in `$PDK_ROOT` and its OpenROAD platform in `$FLOW_HOME`.
 | `make eco` | the ECO on the frozen routed database into `build/eco`, one saved database for each stage |
 | `make compact-STAGE`, `make compact-eco` | the derivative's flow into `build/compact` through a stage (`synth` to `gds`), and its closure ECO into `build/compact/eco` |
 | `make frozen-closure` | the frozen design's closure ECO on its routed database, on the installed kit, into `build/flow/closure` |
-| `make signoff` | a clean build of all three designs to GDS, the three sign-off runs, the project's own checks on each, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults; 248 minutes for release 1.3 on 15 cores, with the three release runs beside it |
+| `make signoff` | a clean build of all three designs to GDS, the three sign-off runs, the project's own checks on each, the hand-off views and their checks, the stuck-at patterns with their gate simulation and planted faults; 131 minutes for release 1.4 on 15 cores, with the three release runs beside it |
 | `make frozen-checks`, `make eco-checks`, `make compact-checks` | the own checks of each design: the frozen DEF against release 1.4's, floorplan targets, latency, table reset, core reset, four-state runs, table drivers, scan shift; for the ECO its measured results (`make eco-check`); for the derivative its floorplan targets and the kit check (`make check-floorplan-compact`, `make kit-check-compact`) |
 | `make compact-images` | the derivative's layout picture and the congestion map of its trial global route, for doc/floorplan.rst |
 | `make table-reset`, `make table-drivers` | core resets 0.3 ns after a clock edge in simulation, with no code-table input changing between edges; no register ahead of a code table with an asynchronous reset, in `NETLIST` (the synthesized netlist by default) |
