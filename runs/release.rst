@@ -14,12 +14,14 @@ reads.
 Earlier runs
 ~~~~~~~~~~~~
 
-A first ``make signoff`` on commit 6e6699c rebuilt the three designs from
-the mended RTL. It gave the frozen design's new routed DEF, whose hash
-commit 6e6699c records, and sign-off failed the frozen design on one slew
+A first ``make signoff``, started on commit a6512e0 and moved to 6e6699c
+once its frozen flow had written the new routed DEF, whose hash commit
+6e6699c records, rebuilt the three designs from the mended RTL. Sign-off
+failed the frozen design on one slew
 pin (Core reset run record) and ``record`` on all three, since
-``runs/signoff.csv`` still held release 1.3's figures. The ECO and the
-derivative passed every other check. It was stopped once the closure ECO of
+``runs/signoff.csv`` still held release 1.3's figures. The derivative
+passed every other check, and the ECO every check that had run. It was
+stopped once the closure ECO of
 the frozen design was written.
 
 A second one, started on commit 3934ae9, was moved to commit 9711248 during
@@ -35,7 +37,7 @@ below was started anew on the same commit.
 ``runs/signoff.csv`` was written by ``signoff run ... --record`` of each
 configuration on the build of the first run, with the frozen closure of
 commit 9711248 added (SIGNOFF PASS for all three, the record item aside),
-before the run below reached its record items.
+before the run below was started.
 
 Confirming run
 ~~~~~~~~~~~~~~
