@@ -102,8 +102,9 @@ a new file (SHA-256 bbdea4a0...), and a second clean build, made while the
 machine carried twice its cores in load, gave the same file, as it did for
 the derivative's routed DEF.
 
-Sign-off of that layout failed one check, ``electrical``, at one pin in all
-three modes, and read the fast-corner hold at +0.005 ns::
+Sign-off of that layout failed ``electrical`` at one pin in all three modes
+(and ``record``, against release 1.3's figures), and read the fast-corner
+hold at +0.005 ns::
 
     fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane0.u_stats.u_ram.u_macro/B_ADDR[3] 0.6011 ns (at most 0.5952)
 
