@@ -174,6 +174,7 @@ signoff:
 	wait $$compact || status=1; \
 	tail -n 4 build/signoff_pinega_hec.log build/signoff_pinega_hec_eco.log build/signoff_pinega_hec_compact.log; \
 	$(MAKE) -k frozen-checks eco-checks compact-checks || status=1; \
+	$(MAKE) antenna-checks || status=1; \
 	$(MAKE) views views-check || status=1; \
 	$(MAKE) test-patterns || status=1; \
 	exit $$status
@@ -321,3 +322,4 @@ include eco/closure.mk
 include scripts/views.mk
 include atpg/atpg.mk
 include scripts/checks.mk
+include scripts/antenna.mk

@@ -96,3 +96,107 @@ proc eco_timing_report {stage} {
             > $eco_report_dir/${stage}_hold_$corner.rpt
     }
 }
+
+# Antenna diodes at the hardened blocks. Sign-off's antenna check and the
+# router's see neither the metal nor the gates inside a macro, and an SRAM's
+# own wire takes up to 41% of the technology LEF's ratio. So every macro
+# input gets a diode of its own beside its pin, and every standard cell gate
+# that a macro output drives gets one beside the cell. A diode already on the
+# net within reach of the pin counts, so the procedure runs in each repair
+# session and adds only what that session's buffers took away.
+set macro_diode_reach 60.0
+set gate_diode_reach 15.0
+
+proc macro_diodes {} {
+    global antenna_diode macro_diode_reach gate_diode_reach
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set used [dict create]
+    set added 0
+    set count 0
+    # pins to protect: instance terminal, place to put the diode, reach
+    set wanted {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set type [[$iterm getMTerm] getIoType]
+            if {$type eq "INPUT"} {
+                lappend wanted [list $iterm [diode_site_outside $iterm $box] [dbu $macro_diode_reach]]
+            } elseif {$type eq "OUTPUT"} {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {[$load isInputSignal] && ![[$cell getMaster] isBlock]
+                            && [[$cell getMaster] getName] ne $antenna_diode} {
+                        lappend wanted [list $load [$cell getLocation] [dbu $gate_diode_reach]]
+                    }
+                }
+            }
+        }
+    }
+    foreach entry $wanted {
+        lassign $entry iterm place reach
+        set net [$iterm getNet]
+        lassign $place x y
+        set found 0
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {[[$cell getMaster] getName] ne $antenna_diode || [dict exists $used [$cell getName]]} {
+                continue
+            }
+            lassign [$cell getLocation] dx dy
+            if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+                dict set used [$cell getName] 1
+                set found 1
+                break
+            }
+        }
+        if {$found} {
+            continue
+        }
+        while {[$block findInst macro_diode_$count] ne "NULL"} {
+            incr count
+        }
+        set diode [odb::dbInst_create $block $master macro_diode_$count]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        dict set used macro_diode_$count 1
+        incr added
+    }
+    utl::info FLW 930 "[llength $wanted] macro inputs and gates on macro outputs, $added diodes added beside them"
+    return $added
+}
+
+# a place just outside the macro's edge at the pin, from which placement takes
+# the nearest free site beyond the halo
+proc diode_site_outside {iterm box} {
+    set pin [$iterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [dbu 1.0]
+    set edges [list \
+        [expr {$py - [$box yMin]}] [list $px [expr {[$box yMin] - $gap}]] \
+        [expr {[$box yMax] - $py}] [list $px [expr {[$box yMax] + $gap}]] \
+        [expr {$px - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $py] \
+        [expr {[$box xMax] - $px}] [list [expr {[$box xMax] + $gap}] $py]]
+    set best {}
+    set nearest {}
+    foreach {distance site} $edges {
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set best $site
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    lassign $best x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
+    return [list $x $y]
+}

@@ -101,6 +101,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# diodes beside the macros' inputs and the gates on their outputs; they are
+# new cells, legalized with the rest
+macro_diodes
+
 # Only new and resized cells may move: every other cell is locked while the
 # new ones are legalized, and placed again after it.
 set locked {}

@@ -123,6 +123,15 @@ command = "make frozen-def"
 says = "DEF FAIL"
 needs = ["build/flow/9_final.def"]
 
+# The frozen layout without its antenna diodes must fail the stricter
+# antenna check.
+[[fault]]
+name = "antenna_no_diodes"
+build = "klayout -b -r tests/faults/antenna_no_diodes.py -rd input=build/flow/closure/4_final.gds -rd output=build/antenna_fault/no_diodes.gds"
+command = "make antenna-check ANTENNA_NAME=fault_no_diodes ANTENNA_GDS=build/antenna_fault/no_diodes.gds"
+says = "ANTENNA FAIL fault_no_diodes"
+needs = ["build/flow/closure/4_final.gds"]
+
 # Release 1.0's way of writing the timing model must fail the one-sided
 # model check, and the views' SDC without the input budget of res0_valid,
 # which sets the worst setup slack, must fail the SDC check. The views are
