@@ -67,4 +67,7 @@ ECO, rebuilt frozen         sign-off      +0.136    0.000     +0.044    0       
 compact, rebuilt, global    global route  -0.132    -0.136    +0.053    0          \-      1,331,938 (72%)      core_reset.rst
 compact, rebuilt, routed    route         +0.348    0.000     +0.051    0          0       1,332,056 (72%)      core_reset.rst
 compact, rebuilt, closure   sign-off      +0.155    0.000     +0.050    0          0       1,332,161 (72%)      core_reset.rst
+frozen closure, diodes      route         +0.198    0.000     +0.050    0          0       \-                   antenna.rst
+ECO, diodes                 route         +0.141    0.000     +0.043    0          0       \-                   antenna.rst
+compact closure, diodes     route         +0.217    0.000     +0.051    0          0       \-                   antenna.rst
 =========================== ============= ========= ========= ========= ========== ======= ==================== =======================
