@@ -201,7 +201,8 @@ reductions of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5,
 which keep the crowded lower layers easy for the detailed router. Antennas
 are repaired with sg13g2_antennanp diodes after global routing, and again
 after the detailed route for up to three rounds, with a ratio margin of
-30%. Timing is repaired on global-route parasitics at both corners, and
+30%. The ECOs on the routed database add a diode beside each SRAM input and
+each gate on an SRAM output (specification, Antenna diodes at the macros). Timing is repaired on global-route parasitics at both corners, and
 detailed routing starts only with no overflow.
 
 The routed design is extracted and repaired once more at both corners, for

@@ -371,6 +371,24 @@ The frozen design is closed on the installed kit into
 frozen-def`` holds. The kit update's ECO starts from that routed database,
 as the flow left it.
 
+Antenna diodes at the macros
+----------------------------
+
+Sign-off's antenna check and the router's see neither the metal nor the
+gates inside the SRAM macros, and an SRAM's own wire takes up to 41% of the
+technology LEF's cumulative ratio of 200. The repair stage of every ECO on
+a routed database (the closure ECOs and the kit update's ECO) therefore adds
+an ``sg13g2_antennanp`` diode beside each SRAM input pin and beside each
+standard cell gate that an SRAM output drives, in each of its repair
+sessions, so that a hold buffer that splits such a net leaves no pin
+without one. ``make antenna-checks`` runs the kit's antenna deck for
+KLayout on each finished GDS, made stricter at build time so that a driver
+or a diode protects a gate only on the layers from which the metal joins
+it. A gate above 220 on that deck fails the check; a gate that only the
+cumulative metal rules flag at 220 or less is listed as standing, since the
+deck counts all of an SRAM's own wire on a layer below the one from which a
+diode joins it.
+
 Kit update
 ----------
 
@@ -408,7 +426,9 @@ repair     slew, capacitance, setup and hold at the three corners on the
            updated Liberty and extraction, with the withdrawn cells set
            dont_use; every unchanged cell is locked while new and resized
            cells are legalized; nets whose pins changed or moved lose their
-           wires and are routed globally again
+           wires and are routed globally again; a diode beside each SRAM
+           input and each gate on an SRAM output (Antenna diodes at the
+           macros)
 route      detailed routing of those nets, antenna repair
 final      fill, and the finished layout read into a database built from the
            updated kit's views alone; GDS from the updated cell GDS
