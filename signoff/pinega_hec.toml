@@ -124,12 +124,12 @@ says = "DEF FAIL"
 needs = ["build/flow/9_final.def"]
 
 # The frozen layout without its antenna diodes must fail the stricter
-# antenna check.
+# antenna check, which passes on the layout as built.
 [[fault]]
 name = "antenna_no_diodes"
-build = "klayout -b -r tests/faults/antenna_no_diodes.py -rd input=build/flow/closure/4_final.gds -rd output=build/antenna_fault/no_diodes.gds"
-command = "make antenna-check ANTENNA_NAME=fault_no_diodes ANTENNA_GDS=build/antenna_fault/no_diodes.gds"
-says = "ANTENNA FAIL fault_no_diodes"
+build = "klayout -b -r tests/faults/antenna_no_diodes.py -rd input=build/flow/closure/4_final.gds -rd output=build/flow/closure/4_final.gds"
+command = "make antenna-pinega_hec"
+says = "ANTENNA FAIL pinega_hec"
 needs = ["build/flow/closure/4_final.gds"]
 
 # Release 1.0's way of writing the timing model must fail the one-sided
