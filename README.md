@@ -21,48 +21,50 @@ review in [doc/design_review.rst](doc/design_review.rst) and the release
 notes in [doc/release.rst](doc/release.rst). The runs of the flow and the
 ECO are in [runs/README.rst](runs/README.rst).
 
-**Antennas at the macros.** Sign-off's antenna check does not see the
-metal and gates inside the SRAM macros. On the kit's antenna deck made
-stricter (a driver or diode protects a gate only from the metal that joins
-it), release 1.4's frozen layout had one SRAM address gate at 236.2 against
-the technology LEF's 200. Every ECO on a routed database (both closure ECOs
-and the kit update's ECO) now adds a diode beside each SRAM input and beside
-each gate on an SRAM output, and `make antenna-checks` runs the stricter
-deck on the three GDS files (runs/antenna.rst). On the first build with the
-diodes all three pass it; the ECO keeps one SRAM gate at 217.2, which the
-check lists as standing (Open or limited). The table below still holds
-release 1.4's figures, made before the diodes: `make signoff` on commit
-ccc54b1, which adds them, was running when this was written, and its
-figures are not yet here.
+**Sign-off.** Release 1.5 puts an antenna diode beside every SRAM input
+and beside every gate that an SRAM output drives, in every ECO on a routed
+database: both closure ECOs and the kit update's ECO. Sign-off's antenna
+check does not see the metal and gates inside the macros. On the kit's
+antenna deck made stricter (a driver or diode protects a gate only from the
+metal that joins it), release 1.4's frozen layout had one SRAM address gate
+at 236.2 against the technology LEF's 200. `make antenna-checks` now runs
+that deck on the three GDS files (runs/antenna.rst).
 
-**Sign-off.** Release 1.4 mends a core reset shorter than about two and a
-half `clk` cycles, which could leave a cut image's bits at the front of a
-segment's next image (runs/core_reset.rst). The bit packer takes an item as
-valid only by its kind, and all three designs are rebuilt from that RTL.
-The frozen design and the derivative are each closed by a scripted closure
-ECO on their routed databases, and the kit update's ECO is carried out
-again on the rebuilt frozen database. `make signoff` on a clean checkout of commit 0c55f7e rebuilt the kit
-copy, the three designs, both closure ECOs and the kit update's ECO, and
-gave SIGNOFF PASS for all three, each in the modes func, shift and capture.
-Every own check, views check, pattern generation, pattern simulation and
-planted-fault check of that run passed, and `signoff run --release` then
-passed for the three configurations on its build (runs/release.rst). The
-run took 131 minutes. Nothing stands in
-`signoff/pending`. The releases are described in doc/release.rst.
+`make signoff` on a clean checkout of commit ccc54b1 rebuilt the kit copy,
+the three designs, both closure ECOs and the kit update's ECO.
+- `pinega_hec_eco` and `pinega_hec_compact` got SIGNOFF PASS (32 and 31
+  checks).
+- `pinega_hec` got SIGNOFF FAIL on one item only: the new fault entry of the
+  antenna check, whose command had no layout in sign-off's clean run.
+  Commit fee150b mends the entry. The status of the rerun of `signoff run`
+  for `pinega_hec` on that commit and the same build is given in
+  runs/antenna.rst.
+- The antenna check passed on all three. The ECO keeps one SRAM gate at
+  217.2, which the check lists as standing (Open or limited).
+- Every other own check of that run passed: frozen DEF, floorplan, latency,
+  table reset, core reset, four-state runs, table drivers, scan shift and
+  the ECO's measured results.
+
+The release runs (`signoff run --release`) were not made for release 1.5.
+Nothing stands in `signoff/pending`. The releases are described in
+doc/release.rst.
 
 ## Targets and results
 
 The frozen design is timed on the installed kit, and the ECO and the
-derivative on the updated kit copy. Every figure comes from that `make
-signoff` run on commit 0c55f7e, whose sign-off figures equal those recorded
-in [runs/signoff.csv](runs/signoff.csv), except the latency, which `make
-latency` measures on the RTL that all three share. The frozen design's
-figures are those of its closure ECO's layout, whose flow's routed DEF is
-the file that `make frozen-def` holds. The rebuild's record is
-[runs/core_reset.rst](runs/core_reset.rst), the ECO's
-[runs/eco.rst](runs/eco.rst), the derivative's
-[runs/compact.rst](runs/compact.rst) and the patterns'
-[runs/atpg.rst](runs/atpg.rst).
+derivative on the updated kit copy. The sign-off figures of the slack,
+clock, utilization, cell, IR drop, power, antenna and ECO rows come from the
+`make signoff` run on commit ccc54b1. The rows of the views, chains, stuck-at
+faults, patterns and planted faults are release 1.4's, from its run on
+commit 0c55f7e, unless runs/antenna.rst names a later run for them. The
+latency comes from `make latency`, which measures the RTL that all three
+share. The frozen design's figures are those of its closure ECO's layout,
+whose flow's routed DEF is the file that `make frozen-def` holds. The records
+are [runs/antenna.rst](runs/antenna.rst) for the diodes,
+[runs/core_reset.rst](runs/core_reset.rst) for the rebuild,
+[runs/eco.rst](runs/eco.rst) for the ECO,
+[runs/compact.rst](runs/compact.rst) for the derivative and
+[runs/atpg.rst](runs/atpg.rst) for the patterns.
 
 | target | limit | `pinega_hec`, installed kit | `pinega_hec_eco`, updated kit | `pinega_hec_compact`, updated kit | status |
 |---|---|---|---|---|---|
@@ -76,34 +78,34 @@ the file that `make frozen-def` holds. The rebuild's record is
 | code tables under a core reset (R13) | inputs change only at clock edges | no asynchronous reset ahead of either table in the routed netlist; none between edges in simulation | none in the ECO netlist | none in its netlist | met |
 | register access cut off by a core reset (R15) | never performed twice | ended with `reg_error` (bench `core_reset`) | same RTL | same RTL | met |
 | next image of every segment after a core reset of any low time | the model's stream, bit for bit | 450 resets of 0.3 ns to three `clk` cycles at 29 phases in mid-traffic, all images as the model (`make core-reset`, RTL); three widths on the routed netlist as probes | same RTL | same RTL | met |
-| setup slack, func, slow / typical / fast | at least 0 | +0.255 / +1.277 / +1.867 ns | +0.136 / +1.213 / +1.827 ns | +0.155 / +1.222 / +1.817 ns | met |
-| hold slack, func, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.207 / +0.116 / +0.050 ns | met |
-| recovery slack, func, slow / typical / fast | at least 0 | +4.095 / +5.782 / +6.744 ns | +4.471 / +6.010 / +6.887 ns | +4.632 / +6.107 / +6.958 ns | met |
-| setup slack, shift, slow / typical / fast | at least 0 | +4.176 / +5.978 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
-| recovery slack, shift, slow / typical / fast | at least 0 | +4.183 / +5.980 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
-| hold slack, shift, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.206 / +0.116 / +0.050 ns | met |
-| setup slack, capture, slow / typical / fast | at least 0 | +4.176 / +5.978 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
-| recovery slack, capture, slow / typical / fast | at least 0 | +4.183 / +5.980 / +6.989 ns | +4.521 / +6.187 / +7.122 ns | +4.636 / +6.227 / +7.148 ns | met |
-| hold slack, capture, slow / typical / fast | at least 0 | +0.149 / +0.107 / +0.045 ns | +0.150 / +0.083 / +0.044 ns | +0.207 / +0.116 / +0.050 ns | met |
-| port skew against the mean arrival | 300 ps | 137 ps | 136 ps | 221 ps | met |
-| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.800 / 1.145 / 0.776 ns | 1.845 / 1.172 / 0.792 ns | 2.078 / 1.314 / 0.886 ns | recorded |
-| reg_clk insertion, slow / typical / fast | none; recorded | 0.533 / 0.336 / 0.223 ns | 0.546 / 0.344 / 0.227 ns | 0.552 / 0.347 / 0.229 ns | recorded |
-| starting utilization | 52%, within 1 point, in the flow's settings and at the floorplan (`make check-floorplan-settings`, `make check-floorplan`); derivative 69%, within 1 point (`make check-floorplan-settings-compact`, `make check-floorplan-compact`) | 51.9% at the floorplan, 54.2% routed | floorplan kept | 68.6% at the floorplan, 71.9% routed | met |
+| setup slack, func, slow / typical / fast | at least 0 | +0.255 / +1.277 / +1.867 ns | +0.204 / +1.249 / +1.848 ns | +0.155 / +1.222 / +1.817 ns | met |
+| hold slack, func, slow / typical / fast | at least 0 | +0.137 / +0.101 / +0.045 ns | +0.156 / +0.087 / +0.043 ns | +0.213 / +0.118 / +0.051 ns | met |
+| recovery slack, func, slow / typical / fast | at least 0 | +4.093 / +5.781 / +6.743 ns | +4.467 / +6.007 / +6.884 ns | +4.627 / +6.104 / +6.957 ns | met |
+| setup slack, shift, slow / typical / fast | at least 0 | +4.189 / +5.984 / +6.992 ns | +4.546 / +6.199 / +7.126 ns | +4.632 / +6.225 / +7.146 ns | met |
+| recovery slack, shift, slow / typical / fast | at least 0 | +4.191 / +5.984 / +6.992 ns | +4.546 / +6.199 / +7.126 ns | +4.632 / +6.225 / +7.146 ns | met |
+| hold slack, shift, slow / typical / fast | at least 0 | +0.137 / +0.101 / +0.045 ns | +0.156 / +0.087 / +0.043 ns | +0.213 / +0.118 / +0.051 ns | met |
+| setup slack, capture, slow / typical / fast | at least 0 | +4.189 / +5.984 / +6.992 ns | +4.546 / +6.199 / +7.126 ns | +4.632 / +6.225 / +7.146 ns | met |
+| recovery slack, capture, slow / typical / fast | at least 0 | +4.191 / +5.984 / +6.992 ns | +4.546 / +6.199 / +7.126 ns | +4.632 / +6.225 / +7.146 ns | met |
+| hold slack, capture, slow / typical / fast | at least 0 | +0.137 / +0.101 / +0.045 ns | +0.156 / +0.087 / +0.043 ns | +0.213 / +0.118 / +0.051 ns | met |
+| port skew against the mean arrival | 300 ps | 138 ps | 137 ps | 220 ps | met |
+| core_clk insertion, mean at the registers, slow / typical / fast | none; recorded for the chip's clock (doc/integration.rst) | 1.800 / 1.145 / 0.776 ns | 1.844 / 1.172 / 0.792 ns | 2.078 / 1.315 / 0.886 ns | recorded |
+| reg_clk insertion, slow / typical / fast | none; recorded | 0.534 / 0.336 / 0.223 ns | 0.547 / 0.344 / 0.228 ns | 0.553 / 0.347 / 0.229 ns | recorded |
+| starting utilization | 52%, within 1 point, in the flow's settings and at the floorplan (`make check-floorplan-settings`, `make check-floorplan`); derivative 69%, within 1 point (`make check-floorplan-settings-compact`, `make check-floorplan-compact`) | 51.9% at the floorplan, 54.6% routed | floorplan kept | 68.6% at the floorplan, 72.4% routed | met |
 | die area, 3:2 | `die_area_um2` at most 2,600,000 | 2,560,335 um2 (1,959.72 x 1,306.48 um) | unchanged | | met |
 | derivative die, width, height and area (R27) | at most 1,980 um, 990 um and 1,960,200 um2 | | | 1,980.00 x 990.00 um, 1,960,200 um2 | met |
-| placed cells | about 32,000 | 32,581 | 32,571 | 32,145 | met |
-| static IR drop per rail | 3% | 0.107% (1.29 mV) | 0.108% (1.30 mV) | 0.128% (1.53 mV) | met |
+| placed cells | about 32,000 | 34,393 (1,812 of them the macro diodes) | 34,383 (1,817 diodes added by the ECO) | 33,883 (1,739 macro diodes) | met |
+| static IR drop per rail | 3% | 0.107% (1.29 mV) | 0.109% (1.30 mV) | 0.129% (1.54 mV) | met |
 | power, workload | none | 60.0 mW | 60.7 mW | 59.4 mW | recorded |
-| power by group: clock, macros, sequential, combinational | none | 17.3, 23.6, 15.0, 4.1 mW | 17.5, 23.6, 15.0, 4.6 mW | 16.3, 23.6, 15.0, 4.5 mW | recorded |
+| power by group: clock, macros, sequential, combinational | none | 17.3, 23.6, 15.0, 4.2 mW | 17.5, 23.6, 15.0, 4.6 mW | 16.3, 23.6, 15.0, 4.5 mW | recorded |
 | routing checker, DRC | no marker | 0, 0 | 0, 0 | 0, 0 | met |
 | LVS | clean | clean | clean | clean | met |
-| antenna ratio with the macros' metal and gates, stricter deck (`make antenna-checks`) | none above 200; the deck's reading of an SRAM's own wire up to 220 stands, listed | pass, none standing (first build with diodes, runs/antenna.rst) | pass, one SRAM gate standing at 217.2 (same build) | pass, none standing (same build) | met on that build; not yet in a `make signoff` run |
+| antenna ratio with the macros' metal and gates, stricter deck (`make antenna-checks`) | none above 200; the deck's reading of an SRAM's own wire up to 220 stands, listed | pass, none standing | pass, one SRAM gate standing at 217.2 | pass, none standing | met |
 | equivalence, crossings, structure, electrical, antennas | pass | pass | pass | pass | met |
 | frozen routed DEF (R20) | equal to the release's | equal to release 1.4's, SHA-256 bbdea4a0 (`make frozen-def`) |  |  | met |
 | withdrawn cells in the netlist | none (kit update) | 3,821 `sg13g2_buf_1`, 2,650 `sg13g2_inv_1` | 0 | 0 | met |
 | macros, pins and outline | unchanged (kit update) |  | unchanged (`make eco-check`, sign-off `frozen`) |  | met |
 | kept standard cells moved | at most 5% (kit update) |  | 0 of 26,090 (0.00%) |  | met |
-| cells added, resized and moved by the ECO | none | closure ECO: 17 buffers for slew and fanout and 3 hold buffers, 40 nets rerouted | 6,471 swapped (2,037 of them moved), 5 buffers (3 for hold in func) and 5 antenna diodes added, 9,719 nets rerouted | closure ECO: 10 buffers for slew and 1 hold buffer, 22 nets rerouted | recorded |
+| cells added, resized and moved by the ECO | none | closure ECO: 17 buffers for slew and fanout, 3 hold buffers and 1,812 antenna diodes, 760 nets rerouted | 6,471 swapped (2,037 of them moved), 5 buffers and 1,817 antenna diodes added, 9,924 nets rerouted | closure ECO: 11 buffers and 1,739 antenna diodes, 759 nets rerouted | recorded |
 | hand-off SPEF against the sign-off extraction | equal, net by net | 3 of 3 corners | 3 of 3 corners | 3 of 3 corners | met |
 | LEF abstract against the routed database | outline, pins, obstructions | pass | pass | pass | met |
 | Liberty models against flat timing, 3 modes x 3 corners (R18, R19) | at most 10 ps optimistic; insertion within 20 ps | +0.003 ns optimism at most, insertion within 0.001 ns | +0.003 ns, within 0.001 ns | +0.003 ns, within 0.001 ns | met |
