@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 protects the SRAM macros' inputs from antenna damage that
+sign-off's antenna check does not see. Its ``make signoff`` run was made on
+a clean checkout of commit ccc54b1 (Antennas at the SRAM macros run
+record).
+
+What changed
+~~~~~~~~~~~~
+
+* Every ECO on a routed database (the frozen design's and the derivative's
+  closure ECOs, and the kit update's ECO) adds an ``sg13g2_antennanp``
+  diode beside each SRAM input and beside each gate that an SRAM output
+  drives, in each of its repair sessions (specification, Antenna diodes at
+  the macros). The flow's scripts are unchanged, and the frozen design's
+  routed DEF is still release 1.4's.
+* ``make antenna-checks`` runs the kit's antenna deck for KLayout, made
+  stricter at build time, on the three GDS files. ``make signoff`` runs it,
+  and a fault entry that takes the diodes out of the frozen layout must fail
+  it.
+
+What is left
+~~~~~~~~~~~~
+
+* The kit update's ECO keeps one SRAM gate at 217.2 on the stricter deck,
+  which the check lets stand up to 220 and lists.
+* ``signoff run --release`` was not run for this release.
+
 Release 1.4
 -----------
 
