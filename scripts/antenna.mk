@@ -41,7 +41,8 @@ antenna-check: $(ANTENNA_DECK)
 	@test -f "$(ANTENNA_GDS)" || { echo "ANTENNA FAIL $(ANTENNA_NAME): $(ANTENNA_GDS) is missing"; exit 1; }
 	@mkdir -p $(ANTENNA)/$(ANTENNA_NAME)
 	@rm -f $(ANTENNA)/$(ANTENNA_NAME)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=pinega_hec \
+	@echo "klayout: stricter antenna deck on $(ANTENNA_GDS)"
+	@klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=pinega_hec \
 		-rd report=$(abspath $(ANTENNA)/$(ANTENNA_NAME)/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS) \
 		> $(ANTENNA)/$(ANTENNA_NAME)/antenna.log 2>&1 || { tail -5 $(ANTENNA)/$(ANTENNA_NAME)/antenna.log; \
 		echo "ANTENNA FAIL $(ANTENNA_NAME): the deck stopped"; exit 1; }
