@@ -100,6 +100,30 @@ pinega_hec_compact +0.217                       +0.051
 Sign-off
 --------
 
-``make signoff`` on a clean checkout of commit ccc54b1 runs ``make
-antenna-checks`` after the sign-off runs. Its results are in the release
-record (Release runs, Release 1.5).
+``make signoff`` on a clean checkout of commit ccc54b1 (build under
+``/var/cache``, 15 cores) ended with status 2:
+
+* ``pinega_hec_eco`` and ``pinega_hec_compact``: SIGNOFF PASS, 32 and 31
+  checks, record 19 of 19.
+* ``pinega_hec``: SIGNOFF FAIL, 30 checks passed and one failed, ``faults``.
+  Sign-off runs a fault's command once without the fault, and the first
+  entry checked a GDS that only the fault's build step wrote, so that run
+  failed. Commit fee150b strips the diodes from the frozen layout in place
+  instead. ``signoff run`` on fee150b and the same build then failed the
+  same item in another way: the clean run printed ``ANTENNA FAIL
+  pinega_hec``, since make echoed the recipe line that holds those words.
+  Commit 5452988 stops the echo.
+* The stricter antenna check passed on the three layouts, with the ECO's
+  one gate standing at 217.2 as in the first build. The layouts are the
+  same as the first build's: the same diodes, and the same standing gate.
+* Every other own check passed (frozen DEF equal to release 1.4's, floorplan,
+  latency, table reset, core reset, four-state runs, table drivers, scan
+  shift, the ECO's measured results), and so did the views and their 69
+  checks' lines.
+* The stuck-at pattern generation failed on all three at once: the machine
+  had lost the Python package ``python-sat`` (``.ci/run`` installs it, and
+  ``make signoff`` had run without it), so every pattern simulation after it
+  had no patterns to read.
+
+With the package installed again, ``make test-patterns`` and ``signoff
+run`` for ``pinega_hec`` on commit 5452988 were started on the same build.
