@@ -54,9 +54,11 @@ doc/release.rst.
 The frozen design is timed on the installed kit, and the ECO and the
 derivative on the updated kit copy. The sign-off figures of the slack,
 clock, utilization, cell, IR drop, power, antenna and ECO rows come from the
-`make signoff` run on commit ccc54b1. The rows of the views, chains, stuck-at
-faults, patterns and planted faults are release 1.4's, from its run on
-commit 0c55f7e, unless runs/antenna.rst names a later run for them. The
+`make signoff` run on commit ccc54b1, and the stuck-at rows from `make
+test-patterns` on its build (runs/antenna.rst). The rows of the views'
+models and SDC, the chain test, the pattern simulations and the planted
+faults are release 1.4's, from its run on commit 0c55f7e, unless
+runs/antenna.rst names a later run for them. The
 latency comes from `make latency`, which measures the RTL that all three
 share. The frozen design's figures are those of its closure ECO's layout,
 whose flow's routed DEF is the file that `make frozen-def` holds. The records
@@ -113,9 +115,9 @@ are [runs/antenna.rst](runs/antenna.rst) for the diodes,
 | views' SDC against the sign-off run, each clock, mode and corner | within 5 ps | within 2.8 ps | within 2.3 ps | within 0.7 ps | met |
 | chain description and scan shift, all eight chains | cell order and resets as described | 8 of 8, both resets clear the listed cells | 8 of 8, same | 8 of 8, same | met |
 | chain test (flush, pattern 0) | fault-simulated in shift, fill and scan-in stated | 35,720 faults detected | 35,720 | 35,671 | recorded |
-| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,590, 5,200, 1,156, 4,870, 32, 1,768, 2,082 of 148,418 | 97,590, 5,210, 1,156, 4,870, 32, 1,768, 2,072 of 148,418 | 96,880, 5,276, 1,138, 4,870, 30, 1,723, 2,000 of 147,588 | recorded |
-| stuck-at test coverage (fault coverage) | at least 95% | 97.30% (93.32%) | 97.30% (93.33%) | 97.37% (93.39%) | met |
-| stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,571, 1,579 | 1, 2,590, 1,585 | 1, 2,653, 1,598 | recorded |
+| stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,590, 5,168, 1,156, 4,870, 32, 1,768, 2,114 of 148,418 | 97,590, 5,235, 1,156, 4,870, 32, 1,768, 2,047 of 148,418 | 96,880, 5,263, 1,138, 4,870, 30, 1,717, 2,019 of 147,588 | recorded |
+| stuck-at test coverage (fault coverage) | at least 95% | 97.27% (93.30%) | 97.32% (93.35%) | 97.36% (93.38%) | met |
+| stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,625, 1,586 | 1, 2,615, 1,590 | 1, 2,650, 1,589 | recorded |
 | patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,229,177 bits, none differ | 1, 256 (all six macros), 64; 1,225,089 bits, none differ | 1, 256 (all six macros), 64; 1,230,769 bits, none differ | met |
 | every pattern in the gate simulator, parallel load | every unmasked bit | 4,150 of 4,151 (all but the flush); 16,722,100 bits, none differ | 4,175 of 4,176; 16,832,888 bits, none differ | 4,251 of 4,252; 17,186,652 bits, none differ | met |
 | planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_ADDR[6]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_lane1.u_walker.u_ram.u_macro/A_DIN[15]` stuck at 0) | met |
@@ -160,12 +162,13 @@ Open or limited:
   the frozen design: 10,785 changes, so the comparison still starts from the
   swap stage.
 - The stuck-at patterns leave 1,768 faults in the macro class on the frozen
-  design and its ECO and 1,723 on the derivative (mask pins stuck at 0, tied
+  design and its ECO and 1,717 on the derivative (mask pins stuck at 0, tied
   BIST pins, enables that stop every write, and about 390 address faults
-  whose problems were unsatisfiable), and 2,000 to 2,082 aborted, 1,863 to
-  1,945 of them on scan enable, where a flop that takes D while shifting
-  mostly feeds back its own unknown power-up value through later cells of
-  its chain (runs/atpg.rst).
+  whose problems were unsatisfiable), and 2,019 to 2,114 aborted. In
+  release 1.4, 1,863 to 1,945 of its 2,000 to 2,082 aborted faults were on
+  scan enable, where a flop that takes D while shifting mostly feeds back
+  its own unknown power-up value through later cells of its chain
+  (runs/atpg.rst); the aborted faults of release 1.5 were not sorted by pin.
 - The gate simulation shifts only a fixed set of the patterns through the
   chains (the flush, 256 read-back and 64 other patterns); the rest are
   simulated with a parallel load, which forces each flop model's data net.
