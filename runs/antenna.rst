@@ -126,4 +126,14 @@ Sign-off
   had no patterns to read.
 
 With the package installed again, ``make test-patterns`` and ``signoff
-run`` for ``pinega_hec`` on commit 5452988 were started on the same build.
+run`` for ``pinega_hec`` on commit 5452988 were run on the same build:
+
+* ``signoff run signoff/pinega_hec.toml``: SIGNOFF PASS, 31 checks, faults
+  8 of 8 (the diode fault among them), record 19 of 19, figures equal to the
+  first run's.
+* Stuck-at patterns: ATPG PASS on all three, test coverage 97.27%, 97.32%
+  and 97.36% (fault coverage 93.30%, 93.35%, 93.38%). The generator leaves
+  out 1,888, 1,893 and the derivative's antenna diodes, as it leaves out
+  every diode.
+* Shifted pattern simulation: PATTERNS PASS on all three, 321 patterns each,
+  1,222,636, 1,223,184 and 1,228,356 bits compared.

@@ -35,15 +35,22 @@ the three designs, both closure ECOs and the kit update's ECO.
 - `pinega_hec_eco` and `pinega_hec_compact` got SIGNOFF PASS (32 and 31
   checks).
 - `pinega_hec` got SIGNOFF FAIL on one item only: the new fault entry of the
-  antenna check, whose command had no layout in sign-off's clean run.
-  Commit fee150b mends the entry. The status of the rerun of `signoff run`
-  for `pinega_hec` on that commit and the same build is given in
-  runs/antenna.rst.
+  antenna check, which did not run as sign-off runs a fault (runs/antenna.rst).
+  Commits fee150b and 5452988 mend the entry and the check's output.
+  `signoff run` for `pinega_hec` on commit 5452988, on the same build, then
+  gave SIGNOFF PASS (31 checks, faults 8 of 8, record 19 of 19), with the
+  same figures.
 - The antenna check passed on all three. The ECO keeps one SRAM gate at
   217.2, which the check lists as standing (Open or limited).
 - Every other own check of that run passed: frozen DEF, floorplan, latency,
-  table reset, core reset, four-state runs, table drivers, scan shift and
-  the ECO's measured results.
+  table reset, core reset, four-state runs, table drivers, scan shift, the
+  ECO's measured results and the views' checks.
+- Its stuck-at pattern generation failed on all three, since the machine
+  lacked the Python package `python-sat` (which `.ci/run` installs).
+  `make test-patterns` was run again on the same build with the package:
+  coverage above the target on all three, and the shifted pattern
+  simulation passed on all three. The state of its parallel and planted
+  runs is in runs/antenna.rst.
 
 The release runs (`signoff run --release`) were not made for release 1.5.
 Nothing stands in `signoff/pending`. The releases are described in
@@ -118,7 +125,7 @@ are [runs/antenna.rst](runs/antenna.rst) for the diodes,
 | stuck-at faults, collapsed: capture, read-back, redundant, tied, test_mode, macro, aborted | by class | 97,590, 5,168, 1,156, 4,870, 32, 1,768, 2,114 of 148,418 | 97,590, 5,235, 1,156, 4,870, 32, 1,768, 2,047 of 148,418 | 96,880, 5,263, 1,138, 4,870, 30, 1,717, 2,019 of 147,588 | recorded |
 | stuck-at test coverage (fault coverage) | at least 95% | 97.27% (93.30%) | 97.32% (93.35%) | 97.36% (93.38%) | met |
 | stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,625, 1,586 | 1, 2,615, 1,590 | 1, 2,650, 1,589 | recorded |
-| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,229,177 bits, none differ | 1, 256 (all six macros), 64; 1,225,089 bits, none differ | 1, 256 (all six macros), 64; 1,230,769 bits, none differ | met |
+| patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,222,636 bits, none differ | 1, 256 (all six macros), 64; 1,223,184 bits, none differ | 1, 256 (all six macros), 64; 1,228,356 bits, none differ | met |
 | every pattern in the gate simulator, parallel load | every unmasked bit | 4,150 of 4,151 (all but the flush); 16,722,100 bits, none differ | 4,175 of 4,176; 16,832,888 bits, none differ | 4,251 of 4,252; 17,186,652 bits, none differ | met |
 | planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_ADDR[6]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_lane1.u_walker.u_ram.u_macro/A_DIN[15]` stuck at 0) | met |
 | record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | 19 of 19 | met |
