@@ -133,7 +133,7 @@ run`` for ``pinega_hec`` on commit 5452988 were run on the same build:
   first run's.
 * Stuck-at patterns: ATPG PASS on all three, test coverage 97.27%, 97.32%
   and 97.36% (fault coverage 93.30%, 93.35%, 93.38%). The generator leaves
-  out 1,888, 1,893 and the derivative's antenna diodes, as it leaves out
+  out 1,888, 1,893 and 1,794 antenna diodes, as it leaves out
   every diode.
 * Shifted pattern simulation: PATTERNS PASS on all three, 321 patterns each,
   1,222,636, 1,223,184 and 1,228,356 bits compared.

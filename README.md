@@ -140,7 +140,10 @@ scripted closure ECO on the routed database, the late kit update applied by
 script and carried through by ECO on the frozen database with hold repaired
 in every mode, the compact derivative built on the updated kit by the same
 scripts with its own configuration, all three designs signed off from one
-clean `make signoff`, the release runs, the hand-off views of
+clean `make signoff` (release 1.5: the frozen design's fault item signed
+off by a rerun of its configuration on the same build), the release runs of
+release 1.4, the antenna diodes at the SRAM macros with the stricter
+antenna check, the hand-off views of
 all three with one-sided model checks and SDC checks, the chain
 description, and the stuck-at patterns with memory read-back, above the
 coverage target on all three designs, with their gate simulation at the
