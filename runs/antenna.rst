@@ -137,3 +137,9 @@ run`` for ``pinega_hec`` on commit 5452988 were run on the same build:
   every diode.
 * Shifted pattern simulation: PATTERNS PASS on all three, 321 patterns each,
   1,222,636, 1,223,184 and 1,228,356 bits compared.
+* Parallel pattern simulation: PARALLEL PASS on all three, every pattern
+  but the flush, 16,978,057, 16,946,861 and 17,135,152 bits compared.
+* Planted faults: PLANTED PASS on all three, 20 faults, 8 of them detected
+  by read-back patterns only, 1 on a macro input pin.
+
+``signoff run --release`` was not run for these layouts.

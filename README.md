@@ -48,9 +48,8 @@ the three designs, both closure ECOs and the kit update's ECO.
 - Its stuck-at pattern generation failed on all three, since the machine
   lacked the Python package `python-sat` (which `.ci/run` installs).
   `make test-patterns` was run again on the same build with the package:
-  coverage above the target on all three, and the shifted pattern
-  simulation passed on all three. The state of its parallel and planted
-  runs is in runs/antenna.rst.
+  coverage above the target on all three, and the shifted, parallel and
+  planted pattern runs passed on all three.
 
 The release runs (`signoff run --release`) were not made for release 1.5.
 Nothing stands in `signoff/pending`. The releases are described in
@@ -62,10 +61,11 @@ The frozen design is timed on the installed kit, and the ECO and the
 derivative on the updated kit copy. The sign-off figures of the slack,
 clock, utilization, cell, IR drop, power, antenna and ECO rows come from the
 `make signoff` run on commit ccc54b1, and the stuck-at rows from `make
-test-patterns` on its build (runs/antenna.rst). The rows of the views'
-models and SDC, the chain test, the pattern simulations and the planted
-faults are release 1.4's, from its run on commit 0c55f7e, unless
-runs/antenna.rst names a later run for them. The
+test-patterns` on its build (runs/antenna.rst), as do the rows of the
+pattern simulations and the planted faults. The rows of the views' models
+and SDC, and of the chain test, are release 1.4's, from its run on commit
+0c55f7e: the views' checks of the release 1.5 run passed, and their figures
+were not read into this table. The
 latency comes from `make latency`, which measures the RTL that all three
 share. The frozen design's figures are those of its closure ECO's layout,
 whose flow's routed DEF is the file that `make frozen-def` holds. The records
@@ -126,8 +126,8 @@ are [runs/antenna.rst](runs/antenna.rst) for the diodes,
 | stuck-at test coverage (fault coverage) | at least 95% | 97.27% (93.30%) | 97.32% (93.35%) | 97.36% (93.38%) | met |
 | stuck-at patterns: flush, capture and reset, read-back |  | 1, 2,625, 1,586 | 1, 2,615, 1,590 | 1, 2,650, 1,589 | recorded |
 | patterns shifted through the gate simulator: flush, read-back, other | every unmasked bit | 1, 256 (all six macros), 64; 1,222,636 bits, none differ | 1, 256 (all six macros), 64; 1,223,184 bits, none differ | 1, 256 (all six macros), 64; 1,228,356 bits, none differ | met |
-| every pattern in the gate simulator, parallel load | every unmasked bit | 4,150 of 4,151 (all but the flush); 16,722,100 bits, none differ | 4,175 of 4,176; 16,832,888 bits, none differ | 4,251 of 4,252; 17,186,652 bits, none differ | met |
-| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 (`u_lane1.u_stats.u_ram.u_macro/A_ADDR[6]` stuck at 1) | 20 of 20, 8, 1 (the same pin) | 20 of 20, 8, 1 (`u_lane1.u_walker.u_ram.u_macro/A_DIN[15]` stuck at 0) | met |
+| every pattern in the gate simulator, parallel load | every unmasked bit | 4,211 of 4,212 (all but the flush); 16,978,057 bits, none differ | 4,205 of 4,206; 16,946,861 bits, none differ | 4,239 of 4,240; 17,135,152 bits, none differ | met |
+| planted detected faults seen by the pattern simulation, read-back only, on a macro pin | 20 of 20, at least 8, at least 1 | 20 of 20, 8, 1 | 20 of 20, 8, 1 | 20 of 20, 8, 1 | met |
 | record of the main figures | within 2% of runs/signoff.csv | 19 of 19 | 19 of 19 | 19 of 19 | met |
 
 ## What is closed and what is open
