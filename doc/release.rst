@@ -29,11 +29,9 @@ What is left
 * The kit update's ECO keeps one SRAM gate at 217.2 on the stricter deck,
   which the check lets stand up to 220 and lists.
 * ``signoff run --release`` was not run for this release.
-* In the ``make signoff`` run the frozen design failed only its faults
-  check, on the new antenna fault entry, and its stuck-at pattern
-  generation lacked a Python package. Commit 5452988 mends the entry;
-  ``signoff run`` for the frozen design on it and ``make test-patterns``,
-  both on the same build, passed (Antennas at the SRAM macros run record).
+* No single ``make signoff`` run passed in full: the frozen design's
+  sign-off and the stuck-at patterns passed on that run's build, run again
+  on their own (Antennas at the SRAM macros run record).
 
 Release 1.4
 -----------

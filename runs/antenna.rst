@@ -31,8 +31,8 @@ gate (place of its two shapes, um)        largest cumulative metal ratio
 six more SRAM gates                        206.0 to 217.3: standing
 ========================================  =====================================
 
-The failing gate is the one that the fault report named: the ``B_ADDR[6]``
-input of ``u_buffer.u_ram_low.u_macro``, whose report gave 237 on Metal4.
+The failing gate is the ``B_ADDR[6]`` input of ``u_buffer.u_ram_low.u_macro``,
+at 236.2.
 ``make antenna-check`` on that layout says ``ANTENNA FAIL``.
 
 The fault entry ``antenna_no_diodes`` of the frozen design's sign-off

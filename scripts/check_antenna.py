@@ -8,10 +8,10 @@ The deck flags a gate when a ratio reaches the kit's limit for its rule; the
 cumulative metal rules (Ant.b) take the technology LEF's 200. A gate is
 listed once, with its rules, its place and its largest cumulative metal
 ratio. The deck counts all of an SRAM's own wire on a layer below the one
-from which a diode joins it, and reads up to 220 on such a gate; the fault
-report that asked for this check lets a ratio up to 220 from this deck
-stand. So a gate flagged only by the cumulative metal rules at 220 or less
-is listed as standing, and any other flagged gate fails the check.
+from which a diode joins it, so that a protected SRAM input can read up to
+220 (specification, section "Antenna diodes at the macros"). So a gate
+flagged only by the cumulative metal rules at 220 or less is listed as
+standing, and any other flagged gate fails the check.
 """
 import re
 import sys

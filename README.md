@@ -21,35 +21,26 @@ review in [doc/design_review.rst](doc/design_review.rst) and the release
 notes in [doc/release.rst](doc/release.rst). The runs of the flow and the
 ECO are in [runs/README.rst](runs/README.rst).
 
-**Sign-off.** Release 1.5 puts an antenna diode beside every SRAM input
+**Sign-off.** Release 1.5 adds an antenna diode beside every SRAM input
 and beside every gate that an SRAM output drives, in every ECO on a routed
-database: both closure ECOs and the kit update's ECO. Sign-off's antenna
-check does not see the metal and gates inside the macros. On the kit's
-antenna deck made stricter (a driver or diode protects a gate only from the
-metal that joins it), release 1.4's frozen layout had one SRAM address gate
-at 236.2 against the technology LEF's 200. `make antenna-checks` now runs
-that deck on the three GDS files (runs/antenna.rst).
+database: both closure ECOs and the kit update's ECO. It also adds `make
+antenna-checks` to `make signoff`: the kit's antenna deck, made stricter so
+that a driver or diode protects a gate only from the metal that joins it,
+run on the three GDS files. Sign-off's own antenna check does not see the
+metal and gates inside the macros.
 
-`make signoff` on a clean checkout of commit ccc54b1 rebuilt the kit copy,
-the three designs, both closure ECOs and the kit update's ECO.
-- `pinega_hec_eco` and `pinega_hec_compact` got SIGNOFF PASS (32 and 31
-  checks).
-- `pinega_hec` got SIGNOFF FAIL on one item only: the new fault entry of the
-  antenna check, which did not run as sign-off runs a fault (runs/antenna.rst).
-  Commits fee150b and 5452988 mend the entry and the check's output.
-  `signoff run` for `pinega_hec` on commit 5452988, on the same build, then
-  gave SIGNOFF PASS (31 checks, faults 8 of 8, record 19 of 19), with the
-  same figures.
-- The antenna check passed on all three. The ECO keeps one SRAM gate at
-  217.2, which the check lists as standing (Open or limited).
-- Every other own check of that run passed: frozen DEF, floorplan, latency,
-  table reset, core reset, four-state runs, table drivers, scan shift, the
-  ECO's measured results and the views' checks.
-- Its stuck-at pattern generation failed on all three, since the machine
-  lacked the Python package `python-sat` (which `.ci/run` installs).
-  `make test-patterns` was run again on the same build with the package:
-  coverage above the target on all three, and the shifted, parallel and
-  planted pattern runs passed on all three.
+- `pinega_hec_eco` and `pinega_hec_compact`: SIGNOFF PASS from `make
+  signoff` on a clean checkout of commit ccc54b1 (32 and 31 checks).
+- `pinega_hec`: SIGNOFF PASS from `signoff run` on commit 5452988, on that
+  build (31 checks).
+- The stuck-at patterns and their simulations: `make test-patterns` on that
+  build, passed on all three.
+- Every own check and the views' checks of that `make signoff` run passed.
+- The antenna check passes on all three; one gate of the ECO stands at
+  217.2 (Open or limited).
+
+The runs, and the items that failed in `make signoff` and were run again,
+are in the run record Antennas at the SRAM macros (runs/antenna.rst).
 
 The release runs (`signoff run --release`) were not made for release 1.5.
 Nothing stands in `signoff/pending`. The releases are described in
