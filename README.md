@@ -35,7 +35,8 @@ metal and gates inside the macros.
   build (31 checks).
 - The stuck-at patterns and their simulations: `make test-patterns` on that
   build, passed on all three.
-- Every own check and the views' checks of that `make signoff` run passed.
+- Every other own check and the views' checks passed in that `make
+  signoff` run.
 - The antenna check passes on all three; one gate of the ECO stands at
   217.2 (Open or limited).
 
